@@ -1,0 +1,32 @@
+# Eumelanin-PFE build: RTL to placed database for pfe_tile and eumelanin_pfe.
+# build/ may be a link to a cache folder; every result is rebuilt from
+# committed files.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+THREADS ?= 8
+export THREADS
+
+include tools/tools.mk
+
+# Content stamps: a stage's recipe depends on a stamp that changes only when
+# the content of the stage's inputs changes.
+STAMP = scripts/content_stamp.sh
+
+.PHONY: FORCE
+FORCE:
+
+RTL_TILE := rtl/pfe_clock_gate.sv rtl/pfe_tile.sv
+
+include flow/pfe_tile.mk
+include flow/eumelanin_pfe.mk
+include tb/bench.mk
+
+.PHONY: all
+all: place
+
+.PHONY: place
+place: tile-place top-place
