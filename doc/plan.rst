@@ -1,0 +1,324 @@
+Eumelanin-PFE plan
+==================
+
+Eumelanin-PFE is the capture-filter predicate evaluator of an 800GbE capture
+card. The parser next door hands it one 512-bit header key per cycle of
+``clk_core`` (1.2 GHz, set by 1.19 G minimum-size frames per second), and it
+answers each key with a 64-bit action record and the packet's tag, 12 cycles
+later, for the capture DMA queue manager. Eight identical tiles evaluate 16
+filters each. The top picks the lowest-numbered filter that matched, and an
+action table in one 128x64 SRAM turns that filter number into the action.
+Tiles 4 to 7 sit on ``VDD_SW``, a rail that the board drops when a light
+filter set is loaded.
+
+The ports, the packet and register formats and the behaviour at every
+meeting of requests are given in *Eumelanin-PFE interface*. This page gives
+the structure, the floorplan, the clocking and the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Size
+     - Notes
+   * - Top
+     - ``eumelanin_pfe``
+     - about 12,000 cells of its own
+     - key ingress, configuration decode, match alignment and clamps,
+       gather, priority encode, action table, BIST, power sequencer
+   * - Partition
+     - ``pfe_tile`` (``u_tile0`` to ``u_tile7``)
+     - about 26,000 cells each
+     - ``N_CMP`` comparators (32), 32 product terms, 16 filters
+
+The top is synthesized with the tile as a black box and timed against the
+tile's own timing views. The tile is hardened once and placed eight times.
+
+Pipeline
+--------
+
+The key does not fan out from one register across the die. It travels along
+each row of tiles as a systolic chain: a tile registers the key at its left
+edge, uses it, and passes the same register to the next tile, 12 um away.
+Every long wire is then one tile wide. The match vectors travel right along
+the central channel through alignment registers, so the 128 bits of one
+packet reach the gather register together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - key input register, configuration decode, sideband start
+     - left strip
+   * - 2 + c
+     - tile key register ``S0`` of column c (c = 0 to 3)
+     - tiles
+   * - 3 + c
+     - masked slice register ``S1``
+     - tiles
+   * - 4 + c
+     - comparator register ``S2``
+     - tiles
+   * - 5 + c
+     - product-term register ``S3``
+     - tiles
+   * - 6 + c
+     - filter register ``S4``, drives ``match``
+     - tiles
+   * - 7 to 9
+     - alignment, 3 - c stages for column c
+     - central channel
+   * - 10
+     - gather register (128 bits)
+     - right strip
+   * - 11
+     - SRAM address, after the priority encode in cycle 10
+     - right strip
+   * - 12
+     - result register
+     - right strip
+
+A key accepted at edge 1 gives its result after edge 12, against the card's
+limit of 16 cycles, which its header-hold buffer is sized to. The latency is
+fixed. The four spare cycles are kept for stages that placed timing may call
+for, and an added stage moves the alignment and the sideband by the same
+amount.
+
+The sideband pipeline in the bottom strip carries the valid bit, the tag, and
+a configuration packet's action-table or default-action write, with a
+register at every edge from 1 to 12. Its nine registers between the input
+and the gather edge are about 48 um apart.
+
+Configuration travels with its packet. Inside a tile each field is written
+as the packet leaves the stage that uses it, and the action table and the
+default action are written at edge 11, in the slot where the packet would
+have read the table. A configuration packet therefore takes effect exactly
+from the next packet on, and the table's single port never sees a read and a
+write in one cycle.
+
+Tile
+----
+
+Comparator k selects one of eight 16-bit slices of the key (slices k mod 4,
+k mod 4 + 4, up to k mod 4 + 28), so the four residue classes together reach
+all 32 slices. The slice is masked, compared with ``lo`` and ``hi``, and
+optionally inverted. The slice select (fan-out of the key register over the
+tile, an 8:1 mux and the mask) and the two 16-bit magnitude compares would
+take 610 to 650 ps together at RVT, more than a stage holds, so they are
+separate stages ``S1`` and ``S2``. A 64-literal AND and a 32-term OR fit a
+stage each.
+
+Every register group that is written on one edge has its own clock gate,
+enabled by its write strobe. The OR masks are cleared by ``tile_rst``, so
+their gates are enabled by the write strobe or ``tile_rst``: a synchronous
+clear behind a gate that only a write opens is never clocked. A tile out of
+reset matches nothing until it is loaded again.
+
+``N_CMP`` is 32 as planned. The accepted range after trial synthesis is 24 to
+40, and it sets how expressive the filters are, never the throughput.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and pass through a two-flop
+synchronizer for assertion and release alike. Every register has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. A
+reset that arrives inside a flop's setup window therefore never reaches part
+of a register: the result register either holds a whole correct result or is
+cleared. The cost is two cycles before reset acts, which the minimum lengths
+in *Eumelanin-PFE interface* include.
+
+The key port opens from the core reset alone, at a fixed edge after its
+release. The power sequencer's state only decides whether writes to tiles 4
+to 7 land. Tiles 0 to 3 then keep working whatever the board's regulator
+does, and the parser, which has no backpressure, never loses keys to a
+power event on the other rail.
+
+Power sequencing and isolation
+------------------------------
+
+The sequencer runs on ``clk_pm``. To power down it asks for isolation, waits
+until the core side reports the clamps of both columns applied, asks for the
+switched tiles' reset, waits for that report, and raises ``pm_off_ack``. On
+``pm_pgood`` with ``pm_off_req`` low it releases the reset first, then the
+isolation, and drops ``pm_off_ack``. Every crossing is a level through a
+two-flop synchronizer, one bit each.
+
+The clamps are AND gates in the always-on top, next to the output pins of
+tiles 4 to 7, with no cell between pin and clamp. They cover ``match`` and
+``scan_out``. The column 3 clamps (tiles 5 and 7) switch one cycle after the
+column 2 clamps (tiles 4 and 6), since a packet's matches leave column 3 one
+cycle after column 2, so every packet sees all switched tiles live or all
+isolated. The key chain from tile 4 to tile 5 (and 6 to 7) stays inside the
+switched domain with no top cell on it.
+
+The core side applies the switched tiles' reset only once both columns are
+clamped, whatever the sequencer asks, so no reset of either domain can clear
+a switched tile's filters while its matches still reach the gather register.
+The sequencer resets to isolation and switched reset requested, and after a
+reset of ``clk_pm`` alone it runs the power-up sequence again. ``test_mode``
+forces the clamps open and takes the switched reset from the core reset
+alone, because the sequencer's flops are on a scan chain.
+
+Memory test
+-----------
+
+The action table has a March C- BIST of its own (1,280 operations). When
+``bist_run`` rises the key port closes, the pipeline drains for 12 cycles,
+and the March runs to its end once started, so the table always reads zeros
+afterwards. The port opens again when ``bist_run`` is low and the March is
+over.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    +----------------------------------------------------------------------+
+    | top strip                                                            |
+    | left   | T0 (R0) |ch| T1 (R0) |ch| T4 (R0) |ch| T5 (R0) | right      |
+    | strip: |------- central channel: clock, alignment -------| strip:     |
+    | key    | T2 (MX) |ch| T3 (MX) |ch| T6 (MX) |ch| T7 (MX) | gather,    |
+    | input, |         |  |         |  |         |  |         | encoder,   |
+    | decode |         |  |         |  |         |  |         | SRAM, BIST |
+    | bottom strip: sequencer, pm_, scan_ and bist_ pins, sideband pipeline |
+    +----------------------------------------------------------------------+
+
+``clk_core`` enters at the lower-left corner, the key on the left edge, and
+results leave on the right edge. The power handshake, scan and BIST pins are
+on the bottom edge. Tiles 4 to 7 (the right half of the array) are on
+``VDD_SW``. The lower row is mirrored (MX), so every tile's clock and match
+pins face the central channel.
+
+Sizes
+~~~~~
+
+A tile of 26,000 cells at an average of about 0.16 um2 a cell (scan flops
+make up a fifth of them) holds about 4,200 um2 of cells. At 52% utilization,
+which the wire-bound slice select needs, that is 8,100 um2, or a square of
+about 90 um. With channels of 12 um (the limit) the array is
+4 x 90 + 3 x 12 = 396 um wide and 2 x 90 + 12 = 192 um tall. Strips of 20 um
+on the left and right and of 8 um (top) and 18 um (bottom) bring the die to
+436 x 218 um, a 2:1 rectangle. The top's own logic is placed at 55% where it
+sits. The measured sizes replace these estimates once the tile has been
+synthesized, and the outline joins the limits at RTL freeze.
+
+Layers
+~~~~~~
+
+Tile signals use M1 to M6 and the tile's supply pins are on M6. Top signals
+use up to M7. M8 and M9 carry power.
+
+Clocking
+--------
+
+``clk_core`` enters at the lower-left corner. A buffered trunk runs to the
+middle of the central channel and splits as an H-tree to the eight tile
+clock pins, with double-width wires. Horizontal legs run on M6 inside the
+channels and vertical legs on M7, the vertical layer above M6 in this kit.
+Top registers hang off the nearest branch and are delayed to match the
+tiles. Clock buffers and gates are LVT, which the SLVT cap does not count.
+``clk_pm`` has a small local tree in the bottom strip.
+
+The insertion delay from the corner port is limited to 600 ps, to balance
+with the MAC, and must hold after the 5% late derate. The nominal budget at
+SS is therefore 600 / 1.05 = 571 ps: about 270 ps inside a tile (buffers, a
+word's clock gate, then a buffer to meet the 60 ps clock-pin slew) and about
+300 ps for the top tree. Skew must stay within 100 ps over every register of
+both levels.
+
+Timing budget
+-------------
+
+All figures are at SS (0.63 V, 100 C) with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 833
+   * - Setup uncertainty
+     - 25
+   * - Scan flop clock-to-QN and setup (RVT)
+     - about 150
+   * - OCV on the unshared clock path between tiles (5% of about 640 ps)
+     - about 32
+   * - Left for logic and wire, before data derate
+     - 626
+   * - Left after the 5% data derate (626 / 1.05)
+     - about 595
+
+Key inputs arrive 330 ps into the cycle, so the input register sits at the
+left edge with nothing in front of it. Results must leave 420 ps before the
+edge, so the result register sits at the right edge with nothing behind it.
+The SRAM's typical-only view gives 218 ps clock-to-Q, which is derated by 10%,
+and figures that rest on it are estimates. RVT is the base flavour. LVT and
+SLVT are for repair, and SLVT stays under 25% of each level's cells.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+A tile's key inputs come from the previous tile's key register across a
+12 um channel, or from the top's input register, and its key outputs are
+that register. Its matches feed the clamp and an alignment register in the
+central channel. The split used in the tile's constraints is given there.
+
+Power grid and IR drop
+----------------------
+
+Bumps are 50 um apart in a checkerboard of supply and ground, so every supply
+bump has ground bumps beside it. Supply bumps are ``VDD`` over the left half
+and ``VDD_SW`` over the right half, except over the right strip, where they
+are ``VDD``. ``VDD`` also runs as M8 straps across the right half, because the
+channels and the strip there hold always-on logic. The top grid is M7
+vertical (down to the tiles' M6 pins), M8 horizontal and M9 vertical, with
+wide M9 under each bump. The tile grid is M1 and M2 followpins with M5 and M6
+straps.
+
+Static drop is linear in current, so 3% at 1.25 times the peak workload is
+2.4% at the workload itself. A tile's own grid needs little (about 0.2%), so
+the share is 0.4% inside a tile and 2.0% at the top, on each of ``VDD``,
+``VDD_SW`` and ``VSS``. The SRAM counts 4 mW.
+
+Test
+----
+
+Full scan. Flops are swapped for scan flops after the floorplan and chains are
+stitched by location after global placement. A tile has 4 chains. The top has
+three chains of its own on ``clk_core`` and one on ``clk_pm``. No chain mixes
+clocks, and none ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test-enable pin. Shift is timed at 200 MHz in mode
+``shift``. The SRAM is covered by its BIST.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Level
+     - Clocks
+     - Held
+   * - ``func``
+     - top, tile
+     - ``clk_core`` 833.3 ps, ``clk_pm`` 10 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``func_swoff``
+     - top
+     - as ``func``
+     - the core-side isolation registers at 1, so no path from tiles 4 to 7
+       into always-on logic is timed
+   * - ``shift``
+     - top, tile
+     - every clock at 5 ns
+     - ``test_mode`` 1, ``scan_en`` 1
