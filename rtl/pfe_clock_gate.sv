@@ -1,0 +1,16 @@
+// Integrated clock gate of the kit (LVT)
+module pfe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .GCLK (clk_gated),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule
