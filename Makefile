@@ -19,7 +19,7 @@ STAMP = scripts/content_stamp.sh
 .PHONY: FORCE
 FORCE:
 
-RTL_TILE := rtl/pfe_clock_gate.sv rtl/pfe_tile.sv
+RTL_TILE := rtl/pfe_clock_gate.sv rtl/pfe_tile_comparator.sv rtl/pfe_tile_term.sv rtl/pfe_tile_filter.sv rtl/pfe_tile.sv
 
 include flow/pfe_tile.mk
 include flow/eumelanin_pfe.mk

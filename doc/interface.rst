@@ -193,7 +193,7 @@ at or above ``N_CMP``, writes nothing.
 Tile register map
 -----------------
 
-Each tile evaluates 16 filters with ``N_CMP`` comparators (32 in this design)
+Each tile evaluates 16 filters with ``N_CMP`` comparators (40 in this design)
 and 32 product terms. Tile t holds filters 16t to 16t+15. Every word is written
 whole, so no write needs a read-modify-write. Unused bits of a word are
 ignored.
@@ -514,7 +514,7 @@ edges that the top's floorplan needs.
      - 16
      - channel
      - Filter results of the lookup in the last stage, zero for any other
-       packet and during reset
+       packet and from the first edge at which ``tile_rst`` is sampled high
    * - ``scan_en``
      - in
      - 1
@@ -532,6 +532,9 @@ edges that the top's floorplan needs.
      - Scan chain outputs
 
 A tile registers ``kin_*`` at the edge after the previous tile (or the top's
-input register) did, and drives ``match`` five edges after that. Tile t's
+input register) did, and drives ``match`` four edges after its own key
+register loads. ``kin_valid`` and ``kin_wr`` are never high together. On a
+configuration packet only ``kout_data[63:0]`` is loaded, and the rest keeps the
+last lookup's key. Tile t's
 column is 0 for tiles 0 and 2, 1 for tiles 1 and 3, 2 for tiles 4 and 6, and 3
 for tiles 5 and 7. A write for another tile passes through unchanged.

@@ -121,8 +121,12 @@ their gates are enabled by the write strobe or ``tile_rst``: a synchronous
 clear behind a gate that only a write opens is never clocked. A tile out of
 reset matches nothing until it is loaded again.
 
-``N_CMP`` is 32 as planned. The accepted range after trial synthesis is 24 to
-40, and it sets how expressive the filters are, never the throughput.
+``N_CMP`` was planned at 32, with 24 to 40 accepted after trial synthesis. It
+sets how expressive the filters are, never the throughput. The first
+synthesis gave about 15,200 cells a tile at 32 comparators, about 400 cells a
+comparator, far below the estimate of 26,000. We set ``N_CMP`` to 40, the
+value that comes nearest the estimate (about 18,400 cells before scan and
+repair).
 
 Resets
 ------

@@ -5,7 +5,7 @@
 // its packet and writes each field as the packet leaves the stage that reads
 // it, so a write takes effect exactly from the next packet on.
 module pfe_tile #(
-  parameter int N_CMP = 32
+  parameter int N_CMP = 40
 ) (
   input  logic         clk_core,
   input  logic         tile_rst,
