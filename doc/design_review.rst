@@ -1,0 +1,149 @@
+Eumelanin-PFE design review
+===========================
+
+The plan was reviewed by readers who had only the requirements and the plan
+and worked concrete cases through it. Each row gives the failing case,
+its severity, the fix now in the plan or the specification, and the bench run
+(``+test=NAME`` of the top-level testbench) or flow run that covers it. Rows
+R2-1 to R2-3 come from a second reading of the plan, after the first fixes
+were in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Every configuration word had a clock gate enabled only by its write
+       strobe. No write happens in reset, so the synchronous clear of the OR
+       masks was never clocked, and random OR masks made filters fire after
+       power-up.
+     - The gate of every word that reset clears is enabled by its write
+       strobe or ``tile_rst``.
+     - ``core_reset`` and ``both_resets`` (a lookup in the first accepted
+       cycle gets the default action). The four-state netlist run after
+       reset is part of the first full layout pass.
+   * - DR-2
+     - high
+     - Switched tiles took their reset from the sequencer alone, so a core
+       reset cleared filters 0 to 63 and left 64 to 127 matching with old
+       actions. Writes to tiles 4 to 7 right after reset were silently lost.
+     - Tiles 4 to 7 take the core reset or the sequencer's request. Writes to
+       them are dropped while they are held in reset, and the specification
+       says from which edge they land.
+     - ``core_reset`` (a key that matched filter 100 gets the default),
+       ``both_resets`` (a tile 4 write in the first cycle after
+       ``pm_off_ack`` falls, then a key that matches it).
+   * - DR-3
+     - medium
+     - A ``clk_pm`` reset raised isolation and the switched reset together.
+       Through separate synchronizers, column 3 could be reset while column 2
+       was still unclamped, so one packet saw a mix.
+     - The core side applies the switched reset only once both columns are
+       clamped.
+     - ``pm_reset`` (``rst_pm_n`` at each phase against ``clk_core`` with
+       traffic on columns 2 and 3: every result is all-live or
+       all-isolated).
+   * - DR-4
+     - medium
+     - ``bist_run`` rising with keys in flight let the March and lookups
+       compete for the single SRAM port. The table's contents afterwards were
+       not stated.
+     - The key port closes, the pipeline drains for 12 cycles, and the table
+       reads zero afterwards.
+     - ``bist`` (``bist_run`` raised in each of the 12 cycles after a lookup
+       and after an action write).
+   * - DR-5
+     - medium
+     - The default action register had no write edge and no reset value.
+     - Written at edge 11 by its configuration slot, reset to zero.
+     - ``config`` (no-match lookups with 0 to 12 idle cycles around a default
+       write).
+   * - DR-6
+     - medium
+     - Too few sideband registers: action writes landed on another packet's
+       read slot and tags paired with the wrong action.
+     - A sideband register at every edge from 1 to 12.
+     - ``workload`` (tag, order and action of every result, with action
+       writes interleaved).
+   * - DR-7
+     - medium
+     - Slice select and compare in one stage needed 610 to 650 ps against
+       about 595.
+     - Separate stages ``S1`` and ``S2``. Latency 12 of 16.
+     - Placed timing of the tile at SS with scan flops, clock gates, OCV and
+       uncertainty (runs/).
+   * - DR-8
+     - medium
+     - The clock budget of 350 ps top and 200 ps tile could not hold after
+       the 5% late derate, and the trunk was planned on a horizontal use of
+       M7.
+     - 571 ps nominal (about 300 top, 270 tile), LVT clock cells, horizontal
+       legs on M6 and vertical on M7.
+     - The insertion-delay and skew script on flat timing after clock tree
+       synthesis. Not built yet: it belongs to the first full layout pass.
+   * - DR-9
+     - medium
+     - An IR split of 0.8% tile and 1.6% top left the top short at a bump
+       pitch of 100 um for each rail.
+     - 0.4% tile and 2.0% top, bumps in a supply and ground checkerboard,
+       wide M9 under each bump.
+     - Sign-off ``ir`` at both levels fed at the bump footprints. Not run
+       yet: it needs the routed layout.
+   * - R2-1
+     - high
+     - The sequencer could hold the whole key port shut: with the rail
+       ramping (``pm_pgood`` low) a core reset left the port closed until the
+       regulator came up, and a ``clk_pm`` reset alone shut it in the middle
+       of a filter load for tiles 0 to 3. The parser has no backpressure, so
+       keys and writes were lost.
+     - The key port opens from the core reset alone, at edge R+7. The
+       sequencer's state only decides whether writes to tiles 4 to 7 land.
+     - ``power`` and ``handshake_reset`` (core reset with the sequencer off
+       or in mid-sequence: the port opens at R+7 and tiles 0 to 3 work),
+       ``pm_reset`` (tiles 0 to 3 keep working and accept writes).
+   * - R2-2
+     - medium
+     - Reset assertion reached synchronous-reset registers asynchronously.
+       Inside a setup window the result register could keep ``res_valid``
+       while part of the action or tag was cleared.
+     - Assertion and release both pass the two-flop synchronizer. The
+       synchronized reset is timed as an ordinary ``clk_core`` path, and the
+       minimum reset length includes the two cycles.
+     - ``core_reset`` (results at F and F+1 are whole and correct, none from
+       F+2), and the reset paths in the ``func`` timing of every run.
+   * - R2-3
+     - medium
+     - ``bist_run`` falling before ``bist_done`` reopened the key port with a
+       half-written table, or let lookups meet March operations.
+     - Once started, the March runs to its end. The port reopens when
+       ``bist_run`` is low and the March is over.
+     - ``bist`` (``bist_run`` dropped in mid-March: the March completes, the
+       table reads zeros, and the reopening edge is exact).
+
+Points settled in the specification
+-----------------------------------
+
+These were open in the plan without being faults of it. *Eumelanin-PFE
+interface* now gives each of them.
+
+- ``kin_wr`` is a decoded tile write, never the raw ``key_cfg`` flag.
+- One filter's OR mask per configuration word.
+- The loading order that keeps a half-written filter out of traffic.
+- The latency is fixed at 12, and the bench checks it exactly.
+- Configuration packets give no result, which the integration notes pass on
+  to the queue manager.
+- ``lo`` and ``hi`` are compared as written, against the masked slice.
+
+The first round also found the following sound: the edge numbering and
+alignment, configuration ordering by stage, the action write in its own
+lookup slot, the one-cycle offset of the column 3 clamps, the cycle of the
+priority encode, the SRAM read into the result register, the port budgets
+against the mean clock arrival, the 2:1 outline and the pin counts on the
+tile and die edges, and the case analysis of the three modes. The tile size
+was later revised from trial synthesis (see the plan).
