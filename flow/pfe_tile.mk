@@ -1,1 +1,94 @@
-# placeholder, filled in by its stage
+# pfe_tile: synthesis, floorplan, scan, placement, views and checks
+
+TILE := $(BUILD)/pfe_tile
+TILE_FLOW := flow/pfe_tile
+TILE_SDC := $(wildcard constraints/pfe_tile/*.sdc)
+TILE_PLACED := $(TILE)/3_3_place
+export TILE_BUILD := $(TILE)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-eqcheck tile-early
+
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_1_floorplan.odb
+tile-place: $(TILE_PLACED).odb
+
+# Synthesis
+$(TILE)/stamps/1_synth: FORCE
+	@$(STAMP) $@ $(RTL_TILE) $(SYNTH_TILE_SCRIPT) $(TILE_SDC)
+
+$(TILE)/1_synth.v: $(TILE)/stamps/1_synth
+	@mkdir -p $(TILE)/synth $(TILE)/logs
+	$(SYNTH) $(SYNTH_TILE_SCRIPT) $(TILE)/synth constraints/pfe_tile/func.sdc $(RTL_TILE) > $(TILE)/logs/1_synth.log 2>&1
+	cp $(TILE)/synth/pfe_tile.v $@
+
+# Floorplan, pins, taps and power grid
+$(TILE)/stamps/2_1_floorplan: $(TILE)/1_synth.v FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_SDC) $(TILE)/1_synth.v
+
+$(TILE)/2_1_floorplan.odb: $(TILE)/stamps/2_1_floorplan
+	@mkdir -p $(TILE)/logs $(TILE)/reports
+	$(PNR) $(TILE_FLOW)/floorplan.tcl > $(TILE)/logs/2_1_floorplan.log 2>&1
+
+# Scan flops in place of plain flops
+$(TILE)/stamps/2_2_scan: $(TILE)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/scan_swap.tcl $(TILE_SDC) $(TILE)/2_1_floorplan.odb
+
+$(TILE)/2_2_scan.odb: $(TILE)/stamps/2_2_scan
+	$(PNR) $(TILE_FLOW)/scan_swap.tcl > $(TILE)/logs/2_2_scan.log 2>&1
+
+# Global placement
+$(TILE)/stamps/3_1_global_place: $(TILE)/2_2_scan.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/global_place.tcl $(TILE_SDC) $(TILE)/2_2_scan.odb
+
+$(TILE)/3_1_global_place.odb: $(TILE)/stamps/3_1_global_place
+	$(PNR) $(TILE_FLOW)/global_place.tcl > $(TILE)/logs/3_1_global_place.log 2>&1
+
+# Scan chains by location
+$(TILE)/stamps/3_2_scan_stitch: $(TILE)/3_1_global_place.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/scan_stitch.tcl $(TILE_SDC) $(TILE)/3_1_global_place.odb
+
+$(TILE)/3_2_scan_stitch.odb: $(TILE)/stamps/3_2_scan_stitch
+	$(PNR) $(TILE_FLOW)/scan_stitch.tcl > $(TILE)/logs/3_2_scan_stitch.log 2>&1
+
+# Repair and detailed placement, with the placed DEF and netlist
+$(TILE)/stamps/3_3_place: $(TILE)/3_2_scan_stitch.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(TILE_SDC) $(TILE)/3_2_scan_stitch.odb
+
+$(TILE_PLACED).odb: $(TILE)/stamps/3_3_place
+	$(PNR) $(TILE_FLOW)/place.tcl > $(TILE)/logs/3_3_place.log 2>&1
+
+$(TILE_PLACED).def $(TILE_PLACED).v: $(TILE_PLACED).odb ;
+
+# Abstract and timing views of the placed tile, one corner a session
+TILE_VIEWS := $(TILE)/views
+TILE_CORNERS := SS TT FF
+
+tile-views: $(TILE_VIEWS)/pfe_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/pfe_tile_$(corner).lib)
+
+$(TILE)/stamps/views: $(TILE_PLACED).odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/abstract.tcl $(TILE_FLOW)/views.tcl $(TILE_SDC) $(TILE_PLACED).odb
+
+$(TILE_VIEWS)/pfe_tile.lef: $(TILE)/stamps/views
+	@mkdir -p $(TILE_VIEWS)
+	$(PNR) $(TILE_FLOW)/abstract.tcl > $(TILE)/logs/views_lef.log 2>&1
+
+$(TILE_VIEWS)/pfe_tile_%.lib: $(TILE)/stamps/views
+	@mkdir -p $(TILE_VIEWS)
+	VIEW_CORNER=$* $(PNR) $(TILE_FLOW)/views.tcl > $(TILE)/logs/views_$*.log 2>&1
+
+# Equivalence of the placed netlist with the RTL
+$(TILE)/stamps/equiv: $(TILE_PLACED).v FORCE
+	@$(STAMP) $@ $(RTL_TILE) $(EQUIV_TILE_SCRIPT) $(TILE_PLACED).v
+
+tile-eqcheck: $(TILE)/equiv.passed
+
+$(TILE)/equiv.passed: $(TILE)/stamps/equiv
+	@mkdir -p $(TILE)/logs
+	$(EQUIV_TILE) $(TILE)/equiv $(TILE_PLACED).v $(TILE)/synth/stages $(RTL_TILE) > $(TILE)/logs/equiv.log 2>&1 || \
+	  { tail -20 $(TILE)/logs/equiv.log; exit 1; }
+	@tail -3 $(TILE)/logs/equiv.log
+	@touch $@
+
+# Early sign-off of the placed tile
+tile-early: $(TILE_PLACED).def
+	signoff run signoff/pfe_tile.toml --early $(TILE_PLACED).def
