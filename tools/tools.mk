@@ -10,3 +10,6 @@ PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 # Equivalence of a netlist with the RTL: $(EQUIV_TILE) WORK_DIR NETLIST STAGES RTL..
 EQUIV_TILE_SCRIPT := tools/equiv_tile.tcl
 EQUIV_TILE := tclsh $(EQUIV_TILE_SCRIPT)
+
+# Synthesis of the top: $(SYNTH) $(SYNTH_TOP_SCRIPT) OUT_DIR TILE_LIB RTL..
+SYNTH_TOP_SCRIPT := tools/synth_top.tcl
