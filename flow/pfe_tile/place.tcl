@@ -13,9 +13,36 @@ detailed_placement
 # Timing repair at ideal clocks: setup at SS and hold at FF, with RVT and LVT
 estimate_parasitics -placement
 repair_timing -setup
+
+# SLVT only where RVT and LVT leave setup missed
+if {[worst_slack -max] < 0} {
+  unset_dont_use *_SL
+  set_dont_use $barred_cells
+  repair_timing -setup
+}
+
 repair_timing -hold
 detailed_placement
 check_placement
+
+# SLVT share, at most 25% of the cells (taps aside)
+set cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $master]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+puts [format "pfe_tile: %d cells, %d SLVT (%.1f%%)" $cells $slvt_cells $slvt_share]
+if {$slvt_share > 25} {
+  error "pfe_tile: SLVT share over 25%"
+}
 
 # Reports
 estimate_parasitics -placement

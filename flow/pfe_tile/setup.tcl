@@ -23,18 +23,19 @@ proc read_libraries {corners} {
 
 # Cells that no step may choose: the kit's weakest sizes, which crowd pins,
 # flops without a scan twin, latches, and the clock gates beside the LVT one
-# that the RTL instantiates. SLVT is freed only for the last timing repair.
+# that the RTL instantiates. Stages also bar SLVT, and the placement frees it
+# only where RVT and LVT leave setup missed.
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-  ICG*_R ICG*_SL ICGx[2-9]* *_SL}
+  ICG*_R ICG*_SL ICGx[2-9]*}
 
 # A stage's start: both corners, the last checkpoint and the layout
-# constraints. Until the tree is built the clock is ideal, with the slew that
-# the tree will have to meet at the flops.
+# constraints. Until the tree is built the clock is ideal, with 50 ps of slew
+# at the flops as an estimate of the tree's.
 proc open_stage {checkpoint} {
   read_libraries {SS FF}
   read_db $::build/$checkpoint
   read_sdc constraints/pfe_tile/flow.sdc
   set_clock_transition 50 [get_clocks clk_core]
   source $::platform/setRC.tcl
-  set_dont_use $::barred_cells
+  set_dont_use [concat $::barred_cells *_SL]
 }
