@@ -32,9 +32,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Port budgets count from the registers' mean clock arrival, so the tree's
-# latency is not charged at the ports. The extra 5% derate leaves room for
-# what placement loses on the long paths.
-set_layout_estimate -figures {latency 0 derate 0.05}
+# latency is not charged at the ports
+set_layout_estimate -figures {latency 0}
 
 read_rtl -top pfe_tile {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
