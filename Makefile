@@ -30,3 +30,8 @@ all: place
 
 .PHONY: place
 place: tile-place top-place
+
+# Every check of a landing, as CI runs it
+.PHONY: check
+check:
+	scripts/check.sh
