@@ -6,7 +6,7 @@ TILE_SDC := $(wildcard constraints/pfe_tile/*.sdc)
 TILE_PLACED := $(TILE)/3_3_place
 export TILE_BUILD := $(TILE)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-eqcheck tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-eqcheck tile-early tile-picture
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_1_floorplan.odb
@@ -92,3 +92,13 @@ $(TILE)/equiv.passed: $(TILE)/stamps/equiv
 # Early sign-off of the placed tile
 tile-early: $(TILE_PLACED).def
 	signoff run signoff/pfe_tile.toml --early $(TILE_PLACED).def
+
+# Picture of the placed tile for the README, committed beside the script that
+# makes it. The place-and-route tool draws none, so OpenROAD reads the DEF.
+TILE_PICTURE := doc/img/pfe_tile_place.png
+
+tile-picture: $(TILE_PLACED).def
+	@mkdir -p $(dir $(TILE_PICTURE))
+	QT_QPA_PLATFORM=offscreen TILE_PICTURE=$(TILE_PICTURE) \
+	  openroad -no_init -no_splash -exit $(TILE_FLOW)/picture.tcl > $(TILE)/logs/picture.log 2>&1
+	@ls -l $(TILE_PICTURE)

@@ -9,7 +9,8 @@ foreach flavour {R L SL} {
 }
 read_verilog $build/1_synth.v
 link_design pfe_tile
-read_sdc constraints/pfe_tile/flow.sdc
+read_constraints constraints/pfe_tile/flow.sdc
+check_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -100,6 +101,7 @@ foreach port [concat $channel_left $channel_right] x [concat $left_slots $right_
 
 # Taps at the stock spacing, well inside the 30 um that the kit allows
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+check_macros
 
 # Power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -115,6 +117,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
+check_supplies -floorplanning
 
 report_design_area
 write_db $build/2_1_floorplan.odb

@@ -23,23 +23,38 @@ if {[worst_slack -max] < 0} {
 
 repair_timing -hold
 detailed_placement
-check_placement
 
-# SLVT share, at most 25% of the cells (taps aside)
-set cells 0
-set slvt_cells 0
+# Checks
+check_placement
+check_macros
+check_supplies
+check_constraints
+
+# Cells by kind and flavour, taps aside. SLVT stays at 25% of the cells or
+# less.
+set counts [dict create cells 0 flops 0 clock_gates 0 R 0 L 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match TAPCELL* $master]} {
     continue
   }
-  incr cells
-  if {[string match *_SL $master]} {
-    incr slvt_cells
+  dict incr counts cells
+  dict incr counts [regsub {^.*_ASAP7_75t_} $master {}]
+  if {[string match SDFH* $master]} {
+    dict incr counts flops
+  }
+  if {[string match ICG* $master]} {
+    dict incr counts clock_gates
   }
 }
-set slvt_share [expr {100.0 * $slvt_cells / $cells}]
-puts [format "pfe_tile: %d cells, %d SLVT (%.1f%%)" $cells $slvt_cells $slvt_share]
+set cells [dict get $counts cells]
+set channel [open $reports/3_3_cells.txt w]
+dict for {kind count} $counts {
+  puts $channel [format "%-12s %6d %5.1f%%" $kind $count [expr {100.0 * $count / $cells}]]
+}
+close $channel
+set slvt_share [expr {100.0 * [dict get $counts SL] / $cells}]
+puts [format "pfe_tile: %d cells, %d SLVT (%.1f%%)" $cells [dict get $counts SL] $slvt_share]
 if {$slvt_share > 25} {
   error "pfe_tile: SLVT share over 25%"
 }
@@ -60,3 +75,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 write_db $build/3_3_place.odb
 write_def $build/3_3_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_3_place.v
+
+# Routability estimate, after the checkpoint so that it keeps no guides
+set_routing_layers -signal M2-M6 -clock M4-M6
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_3_congestion.rpt

@@ -115,5 +115,7 @@ for {set c 0} {$c < $chains} {incr c} {
   puts "pfe_tile: chain $c has [llength $chain] flops"
 }
 global_connect
+check_supplies -floorplanning
+check_constraints
 
 write_db $build/3_2_scan_stitch.odb

@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
+check_supplies -floorplanning
 
 set flops [llength [all_registers -edge_triggered]]
 puts "pfe_tile: $swapped of $flops flops swapped for scan flops"

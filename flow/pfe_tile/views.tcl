@@ -7,7 +7,7 @@ set corner $::env(VIEW_CORNER)
 # clock-to-output
 read_libraries [list $corner]
 read_db $build/3_3_place.odb
-read_sdc constraints/pfe_tile/views.sdc
+read_constraints constraints/pfe_tile/views.sdc
 set_clock_transition 50 [get_clocks clk_core]
 source $platform/setRC.tcl
 estimate_parasitics -placement
