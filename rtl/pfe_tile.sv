@@ -95,7 +95,15 @@ module pfe_tile #(
   logic s0_term_wr;
   logic s0_or_wr;
 
-  assign s0_write = kout_wr && (kout_wr_tile == tile_id);
+  // The tile match is registered with kout_wr rather than decoded after it,
+  // because the clock gates that it enables are clocked ahead of the registers
+  always_ff @(posedge clk_core)
+    if (tile_rst) begin
+      s0_write <= 1'b0;
+    end else begin
+      s0_write <= kin_wr && (kin_wr_tile == tile_id);
+    end
+
   assign s0_cmp_wr = s0_write && (kout_wr_addr < 8'(N_CMP));
   assign s0_term_wr = s0_write && (kout_wr_addr[7:6] == 2'b01);
   assign s0_or_wr = s0_write && (kout_wr_addr[7:4] == 4'b1000);
