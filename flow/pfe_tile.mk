@@ -6,7 +6,7 @@ TILE_SDC := $(wildcard constraints/pfe_tile/*.sdc)
 TILE_PLACED := $(TILE)/3_3_place
 export TILE_BUILD := $(TILE)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-eqcheck tile-early tile-picture
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-equiv tile-early tile-picture
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_1_floorplan.odb
@@ -80,7 +80,7 @@ $(TILE_VIEWS)/pfe_tile_%.lib: $(TILE)/stamps/views
 $(TILE)/stamps/equiv: $(TILE_PLACED).v FORCE
 	@$(STAMP) $@ $(RTL_TILE) $(EQUIV_TILE_SCRIPT) $(TILE_PLACED).v
 
-tile-eqcheck: $(TILE)/equiv.passed
+tile-equiv: $(TILE)/equiv.passed
 
 $(TILE)/equiv.passed: $(TILE)/stamps/equiv
 	@mkdir -p $(TILE)/logs

@@ -67,7 +67,7 @@ placement:
   driving cell. ``kout_valid`` leaves the clock after 180, 127 and 95 ps at
   the three corners (smallest load). The clock is still ideal in these
   views.
-* ``make tile-eqcheck``: equivalent, exit 0, with ``scan_en`` held at 0 and
+* ``make tile-equiv``: equivalent, exit 0, with ``scan_en`` held at 0 and
   ``scan_out`` left out of both designs.
 * ``make tile-early``: ``SIGNOFF PARTIAL``, 5 checks passed (lock,
   placement, exceptions, constrained, sdc), none failed, 28,306 endpoints

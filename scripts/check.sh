@@ -31,7 +31,7 @@ step "function, eumelanin_pfe" signoff run signoff/eumelanin_pfe.toml -j 4 --onl
 
 # Tile through placement
 step "tile flow through placement" make tile-place THREADS="$THREADS"
-step "tile equivalence" make tile-eqcheck THREADS="$THREADS"
+step "tile equivalence" make tile-equiv THREADS="$THREADS"
 step "early sign-off, pfe_tile" make tile-early THREADS="$THREADS"
 
 # Top on its netlist
