@@ -1,0 +1,100 @@
+# eumelanin_pfe power grid: VDD and VSS for the top, VDD_SW for the switched
+# tiles
+
+source flow/eumelanin_pfe/load.tcl
+source flow/eumelanin_pfe/settings.tcl
+open_stage 2_2_scan.odb
+
+# Switched tiles, as the power intent names them
+set upf [read [open upf/eumelanin_pfe.upf]]
+if {![regexp {create_power_domain\s+(\S+)\s+-elements\s+\{([^\}]*)\}} $upf -> domain switched]} {
+  error "the power intent names no switched domain"
+}
+if {![regexp "set_domain_supply_net\\s+$domain\\s+-primary_power_net\\s+VDD_SW" $upf]} {
+  error "domain $domain is not on VDD_SW"
+}
+set switched_pattern "^([join $switched |])\$"
+puts "on VDD_SW: $switched"
+
+# Supplies
+# The switched tiles' VDD pins join VDD_SW, every other VDD pin joins VDD
+add_global_connection -net VDD -inst_pattern "^(?!([join $switched |])\$).*" -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern $switched_pattern -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# Top grid
+# Rails on M1 and M2 under the cell rows, M5 and M6 straps between the
+# tiles (cut at the tiles, whose own grid owns M1 to M6), M7 vertical, M8
+# horizontal with VDD, VSS and VDD_SW in turn, and M9 vertical for the
+# bumps. The vias above M6 are spaced out, since the kit's V6 and V8 cuts
+# need more room than the default arrays give.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset 2.0 -nets {VDD VSS VDD_SW}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# M9 straps alternate supply and VSS. The supply is VDD_SW from the middle
+# of the channel left of the switched tiles to the right edge of the array,
+# and VDD elsewhere, as the bumps above them are.
+set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+set switched_boxes [lmap name $switched { box_um [[ord::get_db_block] findInst $name] }]
+set switched_from [tcl::mathfunc::min {*}[lmap box $switched_boxes { lindex $box 0 }]]
+set switched_to [tcl::mathfunc::max {*}[lmap box $switched_boxes { lindex $box 2 }]]
+set switched_from [expr {$switched_from - $channel_limit / 2}]
+set index 0
+for {set x $grid_m9_offset} {$x + $grid_m9_width < $die_width} {set x [expr {$x + $grid_m9_step}]} {
+  if {$index % 2} {
+    set net VSS
+  } elseif {$x > $switched_from && $x + $grid_m9_width < $switched_to} {
+    set net VDD_SW
+  } else {
+    set net VDD
+  }
+  add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width -offset $x \
+    -number_of_straps 1 -nets $net
+  incr index
+}
+
+# Switched tiles
+# Over the switched tiles the M7 straps carry VDD_SW down to their M6 pins
+define_pdn_grid -name switched_tiles -macro -instances $switched_pattern -halo 0 -voltage_domains CORE
+add_pdn_stripe -grid switched_tiles -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_connect -grid switched_tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid switched_tiles -layers {M7 M8}
+
+# Always-on tiles
+set aon_tiles [lmap tile [get_cells -filter "ref_name == pfe_tile"] {
+  set name [get_full_name $tile]
+  if {$name in $switched} continue
+  set name
+}]
+define_pdn_grid -name aon_tiles -macro -instances "^([join $aon_tiles |])\$" -halo 0 -voltage_domains CORE
+add_pdn_stripe -grid aon_tiles -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset 1.0 -nets {VDD VSS}
+add_pdn_connect -grid aon_tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid aon_tiles -layers {M7 M8}
+
+# SRAM
+# Its supply pins are M4 rails, joined to the M5 straps that cross it
+define_pdn_grid -name sram -macro -cells {^fakeram7_128x64$} -halo 1.0 -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Every supply pin on a net, and every net joined to its pins
+check_supplies
+foreach net {VDD VDD_SW VSS} {
+  check_power_grid -net $net
+}
+
+write_db $results/2_3_pdn.odb
