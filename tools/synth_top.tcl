@@ -35,6 +35,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Port budgets count from the registers' mean clock arrival, so the tree's
+# latency is not charged at the ports
+set_layout_estimate -figures {latency 0}
+
 read_rtl -top eumelanin_pfe {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/eumelanin_pfe/func.sdc
 
