@@ -1,0 +1,153 @@
+# Post-layout checks of both levels: scan shift, flat timing, clock tree,
+# SLVT share, isolation and reset from an unknown state
+
+CHECKS ?= $(BUILD)/checks
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v))
+SRAM_MODEL := tb/pfe_sram_fault_pkg.sv sim/fakeram7_128x64.sv
+CHECK_SEED ?= 1
+
+# Netlists, layouts and parasitics under check: the routed files once both
+# levels have them, else the placed ones, whose timing then rests on
+# placement estimates. Each can be set on the command line. The word CORNER
+# in a SPEF path stands for SS or FF.
+ifeq ($(words $(wildcard $(TILE_FINAL).v $(TOP_FINAL)/eumelanin_pfe_logic.v)),2)
+CHECK_TILE_NETLIST ?= $(TILE_FINAL).v
+CHECK_TOP_NETLIST ?= $(TOP_FINAL)/eumelanin_pfe_logic.v
+CHECK_TILE_SPEF ?= $(TILE_FINAL)_CORNER.spef
+CHECK_TOP_SPEF ?= $(TOP_FINAL)/eumelanin_pfe_CORNER.spef
+else
+CHECK_TILE_NETLIST ?= $(TILE_PLACED).v
+CHECK_TOP_NETLIST ?= $(TOP)/3_3_place.v
+CHECK_TILE_SPEF ?=
+CHECK_TOP_SPEF ?=
+endif
+CHECK_TILE_DEF ?= $(TILE_PLACED).def
+CHECK_TOP_DEF ?= $(TOP)/3_3_place.def
+CHECK_SDC_DIR ?= constraints/eumelanin_pfe
+
+.PHONY: checks check-scan check-scan-tile check-scan-top check-timing check-tree check-slvt check-iso check-reset
+.PHONY: check-parasitics
+
+checks: check-scan check-timing check-tree check-slvt check-iso check-reset
+
+# A simulation passes when it exits 0 and its log ends in the given line.
+# A non-zero exit is appended to the log, so it can never end in that line.
+define log_ends_in
+	@if [ "$$(tail -n 1 $(1))" = "$(2)" ]; then echo "$(3): passed"; \
+	else tail -n 15 $(1); echo "$(3): FAILED, see $(1)"; exit 1; fi
+endef
+
+# Files derived from the netlists and layouts are made afresh by each check
+# that reads them, right before it runs, because the layout may rewrite the
+# netlists between two checks. No check depends on a flow target, so a check
+# never starts a layout stage.
+
+# Simulation models of the netlists' LVT and SLVT cells, into file $(1)
+cell_models = python3 scripts/cell_models.py --models $(CELL_MODELS) --out $(1) --other sim/fakeram7_128x64.sv \
+  -- $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+
+# Scan shift through every chain
+SCAN := $(CHECKS)/scan
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	@mkdir -p $(SCAN)
+	$(call cell_models,$(SCAN)/tile_cells.v)
+	@set -o pipefail; python3 scripts/scan_chains.py --top pfe_tile --models $(CELL_MODELS) --plusargs $(SCAN)/tile.lengths \
+	  $(CHECK_TILE_NETLIST) | tee $(SCAN)/tile_chains.log
+	$(SIM) $(SIM_GATES) $(KIT_CELLS) $(SCAN)/tile_cells.v $(CHECK_TILE_NETLIST) tb/scan/scan_shift_pkg.sv \
+	  tb/scan/tile_scan_tb.sv $(SIM_TOP) tile_scan_tb $(SIM_SEED) $(CHECK_SEED) $$(cat $(SCAN)/tile.lengths) \
+	  > $(SCAN)/tile.log 2>&1 || echo "simulator exit $$?" >> $(SCAN)/tile.log
+	$(call log_ends_in,$(SCAN)/tile.log,SCAN PASS,scan shift of pfe_tile)
+
+check-scan-top:
+	@mkdir -p $(SCAN)
+	$(call cell_models,$(SCAN)/top_cells.v)
+	@set -o pipefail; python3 scripts/scan_chains.py --top eumelanin_pfe --models $(CELL_MODELS) --plusargs $(SCAN)/top.lengths \
+	  $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) | tee $(SCAN)/top_chains.log
+	$(SIM) $(SIM_GATES) $(KIT_CELLS) $(SCAN)/top_cells.v $(SRAM_MODEL) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+	  tb/scan/scan_shift_pkg.sv tb/scan/top_scan_tb.sv $(SIM_TOP) top_scan_tb $(SIM_SEED) $(CHECK_SEED) \
+	  $$(cat $(SCAN)/top.lengths) > $(SCAN)/top.log 2>&1 || echo "simulator exit $$?" >> $(SCAN)/top.log
+	$(call log_ends_in,$(SCAN)/top.log,SCAN PASS,scan shift of eumelanin_pfe)
+
+# Parasitics: the routed SPEF files, or else estimates from the placed DEF
+TIMING := $(CHECKS)/timing
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+PLATFORM_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+ifeq ($(CHECK_TOP_SPEF),)
+TILE_SPEF_USED := $(TIMING)/pfe_tile_estimate.spef
+TOP_SPEF_USED := $(TIMING)/eumelanin_pfe_estimate.spef
+PARASITICS := placement estimates, no routing yet
+TREE_BUILT := 0
+else
+TILE_SPEF_USED := $(CHECK_TILE_SPEF)
+TOP_SPEF_USED := $(CHECK_TOP_SPEF)
+PARASITICS := extracted ($(CHECK_TOP_SPEF), $(CHECK_TILE_SPEF))
+TREE_BUILT := 1
+endif
+
+ESTIMATE = openroad -no_init -no_splash -threads 2 -exit scripts/estimate_spef.tcl
+
+check-parasitics:
+	@mkdir -p $(TIMING)
+ifeq ($(CHECK_TOP_SPEF),)
+	DEF=$(CHECK_TILE_DEF) SPEF=$(TILE_SPEF_USED) EXTRA_LEFS= EXTRA_LIBS= \
+	  $(ESTIMATE) > $(TIMING)/estimate_pfe_tile.log 2>&1 || { tail -20 $(TIMING)/estimate_pfe_tile.log; exit 1; }
+	DEF=$(CHECK_TOP_DEF) SPEF=$(TOP_SPEF_USED) EXTRA_LEFS="$(TOP_TILE_LEF) $(PLATFORM_LEF)" \
+	  EXTRA_LIBS="$(TOP_TILE_LIB) $(PLATFORM_SRAM_LIB)" \
+	  $(ESTIMATE) > $(TIMING)/estimate_eumelanin_pfe.log 2>&1 || { tail -20 $(TIMING)/estimate_eumelanin_pfe.log; exit 1; }
+endif
+
+# Flat timing: each mode at each corner in a session of its own, in parallel
+# under make -j2. A session that cannot finish leaves no result line, which
+# fails the check.
+TIMING_MODES := func func_swoff shift
+TIMING_CORNERS := SS FF
+TIMING_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode).$(corner)))
+sta_env = TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  TILE_SPEF=$(subst CORNER,$(1),$(TILE_SPEF_USED)) TOP_SPEF=$(subst CORNER,$(1),$(TOP_SPEF_USED)) \
+  PARASITICS="$(subst CORNER,$(1),$(PARASITICS))" TREE_BUILT=$(TREE_BUILT) SDC_DIR=$(CHECK_SDC_DIR)
+STA := sta -no_init -no_splash -threads 1 -exit
+
+.PHONY: $(addprefix check-timing-,$(TIMING_RUNS))
+
+$(addprefix check-timing-,$(TIMING_RUNS)): check-timing-%: check-parasitics
+	@mkdir -p $(TIMING)
+	@$(call sta_env,$(subst .,,$(suffix $*))) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
+	  $(STA) scripts/flat_timing.tcl > $(TIMING)/$*.log 2>&1 || true
+
+check-timing: $(addprefix check-timing-,$(TIMING_RUNS))
+	@echo "flat timing on $(PARASITICS)"
+	@grep -h -E '^(pass|FAIL) ' $(foreach run,$(TIMING_RUNS),$(TIMING)/$(run).log) || true
+	@test $$(grep -l '^pass ' $(foreach run,$(TIMING_RUNS),$(TIMING)/$(run).log) | wc -l) -eq $(words $(TIMING_RUNS)) \
+	  || { echo "flat timing: FAILED, see $(TIMING)"; exit 1; }
+	@echo "flat timing: passed"
+
+# Clock tree of clk_core over both levels
+check-tree: check-parasitics
+	@mkdir -p $(CHECKS)/tree
+	@$(call sta_env,SS) $(STA) scripts/clock_tree.tcl > $(CHECKS)/tree/tree.log 2>&1 || true
+	@grep -E '^(parasitics|clock tree cells|registers|shortest|longest|pass|FAIL)' $(CHECKS)/tree/tree.log || true
+	@tail -n 1 $(CHECKS)/tree/tree.log | grep -q '^pass ' || { echo "clock tree: FAILED, see $(CHECKS)/tree/tree.log"; exit 1; }
+	@echo "clock tree: passed"
+
+# SLVT share of each level
+check-slvt:
+	python3 scripts/vt_share.py pfe_tile=$(CHECK_TILE_NETLIST) eumelanin_pfe=$(CHECK_TOP_NETLIST)
+
+# Isolation of tiles 4 to 7, and reset from an unknown state, on the top
+# netlist with the tile netlists inside
+ISO := $(CHECKS)/iso
+ISO_SOURCES = $(KIT_CELLS) $(SRAM_MODEL) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+  model/pfe_model_pkg.sv tb/pfe_stimulus_pkg.sv tb/iso/iso_tb.sv
+
+check-iso check-reset: check-%:
+	@mkdir -p $(ISO)
+	$(call cell_models,$(ISO)/$*_cells.v)
+	python3 scripts/flop_list.py --scope iso_tb.dut --out $(ISO)/$*_flops.sv $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+	$(SIM) $(SIM_GATES) $(ISO)/$*_flops.sv $(ISO)/$*_cells.v $(ISO_SOURCES) $(SIM_TOP) iso_tb $(SIM_SEED) $(CHECK_SEED) \
+	  +test=$(if $(filter iso,$*),isolation,reset) > $(ISO)/$*.log 2>&1 || echo "simulator exit $$?" >> $(ISO)/$*.log
+	$(call log_ends_in,$(ISO)/$*.log,$(if $(filter iso,$*),isolation,reset): PASS,four-state $(if $(filter iso,$*),isolation,reset))

@@ -1,0 +1,61 @@
+Clock tree check
+================
+
+The sign-off counts clock latency and skew over each level's own registers
+only. ``make check-tree`` measures ``clk_core`` from its port to the clock pin
+of every register of both levels, flat, at SS with the 5% late derate, and
+fails when the longest insertion delay is over 600 ps or the skew is over
+100 ps. Skew here is the spread between the earliest and the latest of these
+late arrivals over all 55,349 registers, 53,584 of them in the tiles. The
+SRAM's clock pin is left out, since it is no register of the tree.
+
+``scripts/clock_tree.tcl`` runs in OpenSTA on the same netlists and SPEF
+files as the flat timing check, with the clocks and derates of mode ``func``
+(``constraints/eumelanin_pfe/clocks.sdc``) and the clocks propagated. The
+clock port has no driving cell in this session. A level whose clock network
+holds no buffer or inverter has no tree, and the check then fails whatever
+the figures, because wire delays alone would pass it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Tree cells (top, ``u_tile0``)
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Result
+   * - placed, placement estimates
+     - 0, 0
+     - 4,365.5 to 24,290.2
+     - 19,924.7
+     - fail: no clock tree
+   * - routed, extracted (top of 18:47, tile of 18:33)
+     - 255, 311
+     - 433.0 to 497.2
+     - 64.2
+     - pass
+   * - routed again (top of 19:23, tile of 19:23)
+     - 285, 336
+     - 470.9 to 565.5
+     - 94.6
+     - pass
+
+On both routed layouts the earliest register is in tile 5 and the latest in
+the top's own logic::
+
+    shortest insertion delay 433.0 ps at u_tile5/g_key[0].key[54]$_DFF_P_/CLK
+    longest insertion delay 497.2 ps at u_sideband.default_write_q[3]$_SDFF_PP0_/CLK
+    pass clk_core at SS: insertion delay 433.0 to 497.2 ps, skew 64.2 ps
+
+    shortest insertion delay 470.9 ps at u_tile5/s2_hits[2]$_DFF_P_/CLK
+    longest insertion delay 565.5 ps at u_table.res_valid$_SDFF_PP0_/CLK
+    pass clk_core at SS: insertion delay 470.9 to 565.5 ps, skew 94.6 ps
+
+The second layout keeps 5.4 ps of the skew limit.
+
+The placed database was the check's bad input. It has no tree, so the check
+must fail there, and it did::
+
+    FAIL clk_core at SS: insertion delay 4365.5 to 24290.2 ps, skew 19924.7 ps: no clock tree, insertion delay 24290.2 ps over 600 ps, skew 19924.7 ps over 100 ps
+
+Not checked: ``clk_pm``, and the tree at FF.

@@ -1,0 +1,59 @@
+# Flat timing of eumelanin_pfe with every tile's own netlist and parasitics,
+# one mode at one corner
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Libraries
+suppress_msg 1212
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+# The SRAM has a typical view only, which the SDC derates by 10%
+read_liberty $lib_dir/fakeram7_128x64.lib
+
+# Netlists: the tile module comes from its netlist, not from its Liberty view
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design eumelanin_pfe
+
+# Parasitics
+read_spef $::env(TOP_SPEF)
+foreach tile [get_cells * -filter "ref_name == pfe_tile"] {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+puts "parasitics: $::env(PARASITICS)"
+report_parasitic_annotation
+
+# A built tree is timed as propagated, and the port budgets then count from
+# the mean arrival at the registers
+if {$::env(TREE_BUILT)} {
+  set clock_tree_built 1
+}
+read_sdc $::env(SDC_DIR)/$mode.sdc
+if {$::env(TREE_BUILT)} {
+  set_propagated_clock [all_clocks]
+}
+puts "clocks: [expr {$::env(TREE_BUILT) ? {propagated} : {ideal, no tree yet}}]"
+
+# Results
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+set line [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode $corner \
+  [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] \
+  [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  puts "FAIL $line"
+  exit 1
+}
+puts "pass $line"
