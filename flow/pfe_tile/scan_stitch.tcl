@@ -69,6 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 set flops [lsort -integer -index 1 $flops]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chains 4
 set total [llength $flops]
 
@@ -97,7 +98,9 @@ for {set c 0} {$c < $chains} {incr c} {
   }
 
   # scan_out was tied low in synthesis: take the tie off and drive the port
-  # from the chain's last flop through a buffer beside it
+  # from the chain's last flop through an AND with scan_en beside it. The gate
+  # keeps every scan_out low in operation, as the RTL and the interface have
+  # it, and passes the chain while scan_en is high.
   set port_net [[$block findBTerm "scan_out\[$c\]"] getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -106,11 +109,12 @@ for {set c 0} {$c < $chains} {incr c} {
       remove_unread $driver
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$c"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port_net
-  $buffer setLocation {*}[[lindex $chain end 0] getLocation]
-  $buffer setPlacementStatus PLACED
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$c"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $port_net
+  $gate setLocation {*}[[lindex $chain end 0] getLocation]
+  $gate setPlacementStatus PLACED
 
   puts "pfe_tile: chain $c has [llength $chain] flops"
 }
