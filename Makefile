@@ -24,6 +24,7 @@ RTL_TILE := rtl/pfe_clock_gate.sv rtl/pfe_tile_comparator.sv rtl/pfe_tile_term.s
 include flow/pfe_tile.mk
 include flow/eumelanin_pfe.mk
 include tb/bench.mk
+include flow/checks.mk
 
 .PHONY: all
 all: place
