@@ -345,8 +345,8 @@ Core reset
 ~~~~~~~~~~
 
 Let F be the first rising edge of ``clk_core`` at which ``rst_core_n`` is
-sampled low. Packets accepted at F and F+1 may be lost, and results at F and
-F+1 may still appear, each one correct. From edge F+2 on, ``res_valid`` is
+sampled low. Packets accepted at F and F+1 may be lost, and results due at F
+and F+1 still appear, each one correct. From edge F+2 on, ``res_valid`` is
 low and the key port is closed. A configuration write accepted at F or F+1
 may land in part. Since every OR mask is cleared, this changes no result.
 
