@@ -1,31 +1,35 @@
-# eumelanin_pfe: synthesis, floorplan, scan, power grid, placement and checks
+# eumelanin_pfe: synthesis, floorplan, scan, power grid, placement, clock
+# tree, routing, final views and checks
 
 TOP := $(BUILD)/eumelanin_pfe
 TOP_FLOW := flow/eumelanin_pfe
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# The placed tile's views. TOP_TILE_VIEWS may name another folder with the
-# same files, to try the top against other views of the tile.
-TOP_TILE_VIEWS ?= $(TILE_VIEWS)
+# The routed tile's hand-off views. TOP_TILE_VIEWS may name another folder
+# with the same files, to try the top against other views of the tile.
+TOP_TILE_VIEWS ?= $(TILE_HANDOFF)
 TOP_TILE_LEF = $(TOP_TILE_VIEWS)/pfe_tile.lef
 TOP_TILE_LIB = $(TOP_TILE_VIEWS)/pfe_tile_SS.lib
+TOP_TILE_GDS ?= $(TOP_TILE_VIEWS)/pfe_tile.gds
 
 RTL_TOP := $(sort $(filter-out rtl/pfe_tile%,$(wildcard rtl/*.sv)))
 TOP_SDC := $(sort $(wildcard constraints/eumelanin_pfe/*.sdc))
 TOP_UPF := upf/eumelanin_pfe.upf
-TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(PNR_TOP_HOOKS) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) \
+  $(TOP_TILE_VIEWS)/pfe_tile_FF.lib
 
-TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) \
+TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) PNR_HOOKS=$(PNR_TOP_HOOKS) \
   RESULTS_DIR=$(TOP) \
   SDC_FILE=constraints/eumelanin_pfe/func.sdc \
   ADDITIONAL_LEFS="$(TOP_TILE_LEF) $(TOP_PLATFORM)/lef/fakeram7_128x64.lef" \
   ADDITIONAL_LIBS="$(TOP_TILE_LIB) $(TOP_PLATFORM)/lib/NLDM/fakeram7_128x64.lib"
 
-.PHONY: top-synth top-floorplan top-place top-early top-early-placed check-floorplan top-picture
+.PHONY: top-synth top-floorplan top-place top-route top-final top-early top-early-placed check-floorplan top-picture
 
 top-synth: $(TOP)/1_synth/eumelanin_pfe.v
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place: $(TOP)/3_3_place.def
+top-route: $(TOP)/5_4_fill.odb
 
 # Synthesis
 $(TOP)/stamps/1_synth: $(TOP_TILE_LIB) FORCE
@@ -56,6 +60,55 @@ $(eval $(call top_stage,3_3_place,3_2_scan_stitch.odb,place))
 
 $(TOP)/3_3_place.def $(TOP)/3_3_place.v: $(TOP)/3_3_place.odb ;
 
+$(eval $(call top_stage,4_1_cts,3_3_place.odb,cts))
+$(eval $(call top_stage,4_2_cts_repair,4_1_cts.odb,cts_repair))
+$(eval $(call top_stage,5_1_global_route,4_2_cts_repair.odb,global_route))
+$(eval $(call top_stage,5_2_route,5_1_global_route.odb,detail_route))
+$(eval $(call top_stage,5_3_eco,5_2_route.odb,eco))
+$(eval $(call top_stage,5_4_fill,5_3_eco.odb,fill))
+
+# Final views: DEF, netlists, SPEF per corner, SDC per mode, UPF and GDS
+TOP_FINAL := $(TOP)/final
+TOP_MODES := func func_swoff shift
+TOP_FINAL_VIEWS := $(TOP_FINAL)/eumelanin_pfe.def $(TOP_FINAL)/eumelanin_pfe.gds $(TOP_FINAL)/eumelanin_pfe.upf \
+  $(foreach mode,$(TOP_MODES),$(TOP_FINAL)/eumelanin_pfe_$(mode).sdc)
+
+top-final: $(TOP_FINAL_VIEWS)
+
+$(TOP_FINAL)/eumelanin_pfe.def: $(TOP)/5_4_fill.odb $(TOP_FLOW)/final.tcl
+	@mkdir -p $(TOP_FINAL)
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/final.tcl > $(TOP)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_final.log; exit 1; }
+
+$(TOP_FINAL)/eumelanin_pfe_%.sdc: $(TOP)/5_4_fill.odb $(TOP_FLOW)/write_sdc.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_FINAL)
+	$(TOP_ENV) MODE=$* $(PNR) $(TOP_FLOW)/write_sdc.tcl > $(TOP)/logs/6_sdc_$*.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_sdc_$*.log; exit 1; }
+
+$(TOP_FINAL)/eumelanin_pfe.upf: $(TOP_UPF)
+	@mkdir -p $(TOP_FINAL)
+	cp $< $@
+
+# Bump feed points for the drop analysis, pasted into the sign-off
+# configuration
+.PHONY: top-bumps
+top-bumps: $(TOP)/5_4_fill.odb
+	@mkdir -p $(TOP_FINAL)
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/bumps.tcl > $(TOP)/logs/6_bumps.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_bumps.log; exit 1; }
+	@cat $(TOP_FINAL)/power_sources.toml
+
+# The SRAM has no layout in the kit and stays a LEF abstract
+TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(TOP_TILE_LEF) $(TOP_PLATFORM)/lef/fakeram7_128x64.lef
+TOP_CELL_GDS := $(foreach flavour,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TOP_TILE_GDS)
+
+$(TOP_FINAL)/eumelanin_pfe.gds: $(TOP_FINAL)/eumelanin_pfe.def $(TOP_TILE_GDS) $(TOP_FLOW)/gds.py
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd def_file=$< -rd lyt=$(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_CELL_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" -rd empty_ok='fakeram7_128x64' -rd gds=$@ \
+	  > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; rm -f $@; exit 1; }
+
 # Early sign-off of the constraints, on the netlist and on the placement
 TOP_SIGNOFF = signoff run signoff/eumelanin_pfe.toml -j $(THREADS) -D tile_views=$(TOP_TILE_VIEWS)
 
@@ -75,8 +128,13 @@ check-floorplan: $(TILE_PLACED).def $(TOP)/3_3_place.def
 	grep -hE '^(pass|FAIL) |floorplan target|Error' $(TOP)/logs/check_floorplan_tile.log $(TOP)/logs/check_floorplan_top.log; \
 	test $$tile -eq 0 -a $$top -eq 0
 
-# Picture of the placed top
-top-picture: doc/img/eumelanin_pfe_place.png
+# Pictures of the placed and the routed top
+top-picture: doc/img/eumelanin_pfe_place.png doc/img/eumelanin_pfe.png
+
+doc/img/eumelanin_pfe.png: $(TOP_FINAL)/eumelanin_pfe.def $(TOP_FLOW)/picture.py
+	@mkdir -p doc/img
+	klayout -zz -r $(TOP_FLOW)/picture.py -rd def_file=$< -rd tile_lef=$(TOP_TILE_LEF) -rd png=$@ -rd routed=1 \
+	  > $(TOP)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP)/logs/picture_routed.log; exit 1; }
 
 doc/img/eumelanin_pfe_place.png: $(TOP)/3_3_place.def $(TOP_FLOW)/picture.py
 	@mkdir -p doc/img

@@ -177,6 +177,8 @@ for {set stage 2} {$stage <= 10} {incr stage} {
   set region [odb::dbRegion_create $block sideband_$stage]
   odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
   foreach cell [get_cells [list u_sideband.g_stage\[$stage\].* u_sideband.*_q\[$stage\]*]] {
+    # Bit N of another stage's register matches the second pattern too
+    if {[regexp {g_stage\[(\d+)\]} [get_full_name $cell] -> owner] && $owner != $stage} continue
     $region addInst [$block findInst [get_full_name $cell]]
     incr members
   }

@@ -1,5 +1,7 @@
 # Libraries, constraints and stage checks of eumelanin_pfe
 
+source $::env(PNR_HOOKS)
+
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set results $::env(RESULTS_DIR)
@@ -108,6 +110,25 @@ proc check_macros {} {
   puts "macros legal: [llength $boxes]"
 }
 
+# The repair gives a buffer the supply of the domain it drives, so a buffer
+# at a switched tile's input lands on VDD_SW, in rows that carry VDD. Every
+# cell but the switched tiles goes back to VDD, since an always-on driver
+# into a switched tile needs no isolation.
+proc keep_cells_on_vdd {} {
+  set block [ord::get_db_block]
+  set vdd [$block findNet VDD]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm VDD]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "VDD_SW"} continue
+    $iterm disconnect
+    $iterm connect $vdd
+    incr moved
+  }
+  puts "cells taken from VDD_SW to VDD: $moved"
+}
+
 # Every supply pin of every instance on a net
 proc check_supplies {} {
   set open 0
@@ -124,5 +145,137 @@ proc check_supplies {} {
   }
   if {$open} {
     error "$open supply pins are on no net"
+  }
+}
+
+# Clock arrival (ps) at a pin at SS, midway between early and late
+proc clock_arrival {pin {clock clk_core}} {
+  set scene [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# The tile's own insertion delay (ps), as its view gives it for the
+# sharpest clock edge
+proc tile_insertion_delay {} {
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    if {![string match *pfe_tile* [file tail $lib]]} continue
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {[regexp {max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\("\s*([-0-9.]+)} $text -> delay]} {
+      return $delay
+    }
+    return 0.0
+  }
+  error "no pfe_tile view among ADDITIONAL_LIBS"
+}
+
+# Insertion delay and skew of clk_core over the top's registers and the
+# tiles' registers (tile pin plus the view's insertion delay)
+proc report_clock_tree {{file ""}} {
+  set tile_delay [tile_insertion_delay]
+  set registers {}
+  foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    lappend registers [clock_arrival $pin]
+  }
+  set tiles {}
+  foreach cell [get_cells -filter "ref_name == pfe_tile"] {
+    lappend tiles [clock_arrival [get_pins [get_full_name $cell]/clk_core]]
+  }
+  set sram [clock_arrival [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_128x64"] -filter "name == clk"]]
+  set tile_registers [lmap arrival $tiles { expr {$arrival + $tile_delay} }]
+  set all [concat $registers $tile_registers]
+  set lines {}
+  lappend lines [format "top registers: %d, arrival %.1f to %.1f ps, mean %.1f" [llength $registers] \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
+  lappend lines [format "tile clock pins: %.1f to %.1f ps, tile insertion delay %.1f ps" \
+    [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles] $tile_delay]
+  lappend lines [format "SRAM clock pin: %.1f ps" $sram]
+  lappend lines [format "insertion delay (both levels): %.1f ps, skew %.1f ps" \
+    [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  foreach line $lines {
+    puts $line
+  }
+  if {$file ne ""} {
+    set channel [open $file w]
+    puts $channel [join $lines "\n"]
+    close $channel
+  }
+}
+
+# Slow and fast corners in one session, for repair after the tree. The
+# SRAM has a typical view alone, which serves both.
+proc open_stage_corners {checkpoint} {
+  global platform results lib_dir
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach vt {R L SL} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+    foreach lib $::env(ADDITIONAL_LIBS) {
+      read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $lib]
+    }
+  }
+  read_db $results/$checkpoint
+  set ::clock_tree_built 1
+  read_constraints
+  source $platform/setRC.tcl
+  set_propagated_clock [all_clocks]
+}
+
+# Worst setup and hold slack of each corner, and setup TNS (ps)
+proc report_corners {{file ""}} {
+  set lines {}
+  foreach corner {SS FF} {
+    lappend lines [format "%s: setup WNS %.1f, hold WNS %.1f" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  with_output_to_variable tns { report_tns -max -digits 1 }
+  lappend lines "setup [string trim $tns]"
+  foreach line $lines {
+    puts $line
+  }
+  if {$file ne ""} {
+    set channel [open $file w]
+    puts $channel [join $lines "\n"]
+    close $channel
+  }
+}
+
+# Standard cells by kind, fill and taps aside
+proc report_cells {{file ""}} {
+  set counts {logic 0 clock 0 hold 0 fill 0 tap 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match TAPCELL* $master]} {
+      dict incr counts tap
+    } elseif {[regexp {^(DECAP|FILLER)} $master]} {
+      dict incr counts fill
+    } elseif {[string match clock_* [$inst getName]] || [string match clkbuf* [$inst getName]]} {
+      dict incr counts clock
+    } elseif {[string match HB* $master] || [string match hold* [$inst getName]]} {
+      dict incr counts hold
+    } else {
+      dict incr counts logic
+    }
+  }
+  set line [format "cells: %d (logic and repair %d, clock tree %d, hold %d), fill %d, taps %d" \
+    [expr {[dict get $counts logic] + [dict get $counts clock] + [dict get $counts hold]}] \
+    [dict get $counts logic] [dict get $counts clock] [dict get $counts hold] [dict get $counts fill] [dict get $counts tap]]
+  puts $line
+  if {$file ne ""} {
+    set channel [open $file w]
+    puts $channel $line
+    close $channel
   }
 }

@@ -33,7 +33,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing -pitch $grid_m5_pitch \
+  -offset $grid_m5_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset 2.0 -nets {VDD VSS VDD_SW}
@@ -66,6 +67,13 @@ for {set x $grid_m9_offset} {$x + $grid_m9_width < $die_width} {set x [expr {$x 
   incr index
 }
 
+# The right strip's VSS
+# The nearest VSS bumps stand 25 um left of the SRAM, which draws a quarter
+# of the top's power. A VSS strap along the right edge, under no bump,
+# gathers the M8 VSS straps of the whole height for it.
+add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width \
+  -offset [expr {$die_width - $grid_m9_edge_inset}] -number_of_straps 1 -nets VSS
+
 # Switched tiles
 # Over the switched tiles the M7 straps carry VDD_SW down to their M6 pins
 define_pdn_grid -name switched_tiles -macro -instances $switched_pattern -halo 0 -voltage_domains CORE
@@ -85,9 +93,20 @@ add_pdn_connect -grid aon_tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid aon_tiles -layers {M7 M8}
 
 # SRAM
-# Its supply pins are M4 rails, joined to the M5 straps that cross it
+# Its supply pins are M4 rails. It draws a quarter of the top's power in a
+# small area, so it has dense straps of its own from M5 to M8, joined to
+# every rail and up to the M9 straps that cross it. The top's straps stop
+# at its halo, M8 too.
 define_pdn_grid -name sram -macro -cells {^fakeram7_128x64$} -halo 1.0 -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing -pitch $sram_strap_pitch -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_strap_pitch -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer M7 -width $grid_m7_width -pitch [expr {2 * $sram_strap_pitch}] -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_stripe -grid sram -layer M8 -width $grid_m8_width -pitch $sram_m8_pitch -nets {VDD VSS}
+add_pdn_connect -grid sram -layers {M7 M8}
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

@@ -1,5 +1,6 @@
-# Picture of the placed eumelanin_pfe: macros, flops, buffers and logic
-# klayout -zz -r picture.py -rd def_file=DEF -rd tile_lef=LEF -rd png=PNG
+# Picture of eumelanin_pfe: macros, flops, buffers and logic, and with
+# -rd routed=1 the signal wires of a routed DEF
+# klayout -zz -r picture.py -rd def_file=DEF -rd tile_lef=LEF -rd png=PNG [-rd routed=1]
 
 import os
 import pya
@@ -11,6 +12,8 @@ lefdef.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"]
 lefdef.lef_files += [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")]
 lefdef.lef_files += [os.path.abspath(tile_lef), platform + "/lef/fakeram7_128x64.lef"]
 lefdef.read_lef_with_def = False
+# Supply straps and rails would cover everything else
+lefdef.produce_special_routing = False
 # Cell sizes from the LEF files, since the cells carry no drawn shapes
 sizes = {}
 for lef in lefdef.lef_files:
@@ -46,7 +49,7 @@ def kind_of(name):
         return "flop"
     if name.startswith(("BUF", "INV", "HB")):
         return "buffer"
-    if name.startswith("TAPCELL") or "via" in name.lower():
+    if name.startswith(("TAPCELL", "DECAP", "FILLER")) or "via" in name.lower():
         return None
     return "logic"
 
@@ -58,6 +61,17 @@ for instance in top.each_inst():
         box = pya.Box(0, 0, round(width / placed.dbu), round(height / placed.dbu))
         cell.shapes(layer[kind]).insert(box.transformed(instance.trans))
 cell.shapes(layer["die"]).insert(top.bbox())
+
+# Signal wires, lower layers first, so that the clock legs on M6 and M7 and
+# the long top wires show above them
+wires = {"M2": 0xb8b8b8, "M3": 0xb8b8b8, "M4": 0xa0a0c8, "M5": 0xa0a0c8, "M6": 0x3060d0, "M7": 0xd08020}
+if globals().get("routed") == "1":
+    for info in placed.layer_infos():
+        if info.name in wires and info.datatype == 0:
+            index = len(kinds)
+            kinds[info.name] = (wires[info.name], 0)
+            layer[info.name] = picture.layer(index, 0)
+            cell.shapes(layer[info.name]).insert(top.shapes(placed.layer(info)))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -93,6 +93,58 @@ foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net
 }
 
+# Bottom pins clear of the grid's vias
+# The M5 straps reach the die's edge, and their vias to the bottom rail land
+# on M3, where the bottom pins are. A pin within reach of a pair of straps
+# moves along the edge to the nearer side of the pair, and on past any pin
+# already there.
+set pitch [expr {round($grid_m5_pitch * $dbu)}]
+set offset [expr {round($grid_m5_offset * $dbu)}]
+set pair [expr {round((2 * $grid_m5_width + $grid_m5_spacing) * $dbu)}]
+set reach [expr {round($pin_grid_clearance * $dbu)}]
+set gap [expr {round($pin_gap * $dbu)}]
+set m3 [[ord::get_db_tech] findLayer M3]
+set bottom_pins {}
+foreach port [$block getBTerms] {
+  foreach bpin [$port getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] > 0 || [[lindex [$bpin getBoxes] 0] getTechLayer] ne $m3} continue
+    dict set bottom_pins [$port getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set moved 0
+dict for {name x} $bottom_pins {
+  set phase [expr {($x - $offset) % $pitch}]
+  if {$phase < $pair / 2} {
+    set step -1
+    set x [expr {$x - $phase - $reach}]
+  } elseif {$phase < $pair + $reach} {
+    set step 1
+    set x [expr {$x - $phase + $pair + $reach}]
+  } elseif {$phase > $pitch - $reach} {
+    set step -1
+    set x [expr {$x - $phase + $pitch - $reach}]
+  } else {
+    continue
+  }
+  set crowded 1
+  while {$crowded} {
+    set crowded 0
+    dict for {other other_x} $bottom_pins {
+      if {$other ne $name && abs($other_x - $x) < $gap} {
+        set crowded 1
+      }
+    }
+    if {$crowded} {
+      set x [expr {$x + $step * $gap}]
+    }
+  }
+  dict set bottom_pins $name $x
+  place_pin -pin_name $name -layer M3 -location [list [ord::dbu_to_microns $x] 0] -force_to_die_boundary
+  incr moved
+}
+puts "bottom pins moved clear of the grid's vias: $moved"
+
 # Reports
 set reports $results/reports
 file mkdir $reports

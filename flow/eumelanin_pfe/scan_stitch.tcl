@@ -106,8 +106,8 @@ set and_master [$db findMaster AND2x2_ASAP7_75t_R]
 dict for {chain members} $chains {
   set head_x [ord::dbu_to_microns [lindex [[lindex $members 0] getLocation] 0]]
   set tail_x [ord::dbu_to_microns [lindex [[lindex $members end] getLocation] 0]]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $head_x 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $tail_x 0] -force_to_die_boundary
+  place_pin -pin_name "scan_in\[$chain\]" -layer M3 -location [list $head_x 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M3 -location [list $tail_x 0] -force_to_die_boundary
 
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]

@@ -22,25 +22,36 @@ set sram_pin_keepout 3.0
 # Pins
 # Results leave on the right edge within 20 um of the SRAM, where the result
 # register stands.
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M3}
 set clock_pin_layer M6
 set clock_pin_height 2.0
 set result_pin_reach 20.0
+set pin_grid_clearance 0.25
+set pin_gap 0.144
 
 # Taps
 set tap_distance 25
 
 # Power grid
 # M9 straps alternate supply and VSS every 25 um, so each net has a strap
-# under every bump of its 50 um checkerboard.
+# under every bump of its 50 um checkerboard. M8 carries the three nets in
+# turn, each every 32.4 um, so that no cell is more than about 16 um of M7
+# away from its net's M8.
+set grid_m5_width 0.12
+set grid_m5_spacing 0.072
+set grid_m5_pitch 5.4
+set grid_m5_offset 0.3
 set grid_m7_width 0.544
 set grid_m7_pitch 10.8
 set grid_m8_width 1.6
-set grid_m8_pitch 21.6
-set grid_m9_width 1.6
+set grid_m8_pitch 10.8
+set grid_m9_width 3.2
 set grid_m9_offset 12.5
 set grid_m9_step 25.0
+set grid_m9_edge_inset 4.0
+set sram_strap_pitch 1.08
+set sram_m8_pitch 5.4
 
 # Placement
 # No step may choose the kit's weakest sizes, which crowd pins, nor a flop or
@@ -54,3 +65,57 @@ set top_logic_density 0.55
 # Scan: three chains on clk_core and one on clk_pm, on the top's own ports
 set core_chains {32 33 34}
 set pm_chain 35
+
+# Clock tree
+# The trunk runs 2 um above the die edge, with a repeater every 105 um or
+# less. Buffers of the trunk, the H-tree and the taps are LVT.
+set clock_layers M6-M7
+set clock_trunk_height 2.0
+set clock_trunk_step 105.0
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cell BUFx16f_ASAP7_75t_L
+set clock_tile_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx16f_ASAP7_75t_L
+set clock_driver_cell BUFx8_ASAP7_75t_L
+set clock_tap_offset 2.0
+set clock_leaf_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_skew 20
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_balance_rounds 12
+set clock_balance_tolerance 10
+set clock_tile_lead 25
+
+# Repair after the tree (ps)
+# Hold is repaired to 10 ps, since the SRAM's pins and the tile boundary
+# lose some of it again once the wires are extracted.
+set setup_margin 5
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 80
+
+# Global route (ps)
+# Setup on the global routes may miss by 2% of the period at most, which
+# the ECO on extracted wires has taken back so far.
+set route_setup_reach 17
+set test_net_slew_margin 15
+
+# ECO on the routed database (ps)
+set eco_setup_margin 3
+set eco_hold_margin 5
+
+# Fill
+# Decaps first, so that the top's wide free rows take ten times fewer cells
+# than with fillers alone, in every flavour, since a row's implant follows
+# its neighbours
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+
+# Bumps
+# 50 um apart on each net, supply and ground rows half a pitch apart
+set bump_pitch 50.0
+set bump_supply_row 25.0
+set bump_ground_row 50.0

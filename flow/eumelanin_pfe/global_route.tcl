@@ -1,0 +1,56 @@
+# eumelanin_pfe global route, with repair on its wires
+
+source flow/eumelanin_pfe/load.tcl
+source flow/eumelanin_pfe/settings.tcl
+open_stage_corners 4_2_cts_repair.odb
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+set_dont_use [concat $barred_cells *_SL]
+set reports $results/reports
+
+global_route -congestion_report_file $reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_corners
+
+# Repair on the routes
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+
+# Test nets
+# scan_en and test_mode are constant under case analysis, so the timer gives
+# their nets no slew, but sign-off holds them to the slew limit too. Their
+# case analysis is lifted for one more repair of slew, with a margin for
+# the detailed routes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $test_net_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+detailed_placement
+check_placement
+global_connect
+keep_cells_on_vdd
+check_supplies
+
+# Routes again, over the repaired cells
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The routes are judged before detailed routing. The router stops by itself
+# on overflow, and setup must be within reach of the ECO.
+if {[worst_slack -max] < -$route_setup_reach} {
+  error [format "setup misses by %.1f ps on the global routes, more than the ECO can take" [expr {-[worst_slack -max]}]]
+}
+
+# Reports
+report_corners $reports/5_1_slack.txt
+report_clock_tree $reports/5_1_clock_tree.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/5_1_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/5_1_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_electrical.txt
+report_design_area
+report_cells $reports/5_1_cells.txt
+
+write_db $results/5_1_global_route.odb
