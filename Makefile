@@ -27,10 +27,21 @@ include tb/bench.mk
 include flow/checks.mk
 
 .PHONY: all
-all: place
+all: gds
 
 .PHONY: place
 place: tile-place top-place
+
+# Both levels to GDS, with the tile's hand-off views
+.PHONY: gds
+gds: tile-handoff top-final
+
+# Whole sign-off of both levels, tile first, then the layout checks
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/pfe_tile.toml -j $(THREADS)
+	signoff run signoff/eumelanin_pfe.toml -j $(THREADS)
+	$(MAKE) checks
 
 # Every check of a landing, as CI runs it
 .PHONY: check
