@@ -27,13 +27,13 @@ Levels
      - Notes
    * - Top
      - ``eumelanin_pfe``
-     - about 12,000 cells of its own
+     - 12,574 cells of its own when routed (*Top routing*)
      - key ingress, configuration decode, match alignment and clamps,
        gather, priority encode, action table, BIST, power sequencer
    * - Partition
      - ``pfe_tile`` (``u_tile0`` to ``u_tile7``)
-     - about 26,000 cells each
-     - ``N_CMP`` comparators (32), 32 product terms, 16 filters
+     - 20,590 cells each when routed (*Tile sign-off, whole runs*)
+     - ``N_CMP`` comparators (40), 32 product terms, 16 filters
 
 The top is synthesized with the tile as a black box and timed against the
 tile's own timing views. The tile is hardened once and placed eight times.
@@ -125,8 +125,8 @@ reset matches nothing until it is loaded again.
 sets how expressive the filters are, never the throughput. The first
 synthesis gave about 15,200 cells a tile at 32 comparators, about 400 cells a
 comparator, far below the estimate of 26,000. We set ``N_CMP`` to 40, the
-value that comes nearest the estimate (about 18,400 cells before scan and
-repair).
+value that comes nearest the estimate. The synthesis of *Tile write match at
+S0* gives 16,654 cells at 40, and the routed tile holds 20,590.
 
 Resets
 ------
