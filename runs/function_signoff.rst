@@ -1,0 +1,93 @@
+Function sign-off of both levels
+================================
+
+The bench has nine runs in one top-level testbench (``tb/pfe_tb.sv``), with
+the reference model of ``model/pfe_model_pkg.sv`` giving every expected
+result. The tile is tested where it stands, as ``dut.u_tile0`` and its seven
+copies. All nine runs take about 11 s together in Verilator, and about 12 s
+in the simulator under ``make bench``.
+
+Runs:
+
+* ``signoff run signoff/eumelanin_pfe.toml -j 4 --only
+  lock,design,bench,goals,coverage,mutants``, on a copy of the configuration
+  that held the limits, the function file and the SRAM model, since the
+  layout part was still being written. All passed.
+* ``signoff run signoff/eumelanin_pfe.toml -j 4 --only lock,design,bench``
+  on the final bench and the real configuration: 13 of 13 items passed.
+* ``signoff run signoff/pfe_tile.toml -j 4 --only lock,design,bench,mutants``
+  on the final bench: passed. Coverage of the tile was last run on the bench
+  before its last runs were added, and gave 100% of lines and branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Top
+     - Tile
+   * - ``bench_results_per_cycle``
+     - 1.0 or more
+     - 1.0
+     - 1.0
+   * - ``bench_max_latency_cycles``
+     - 16 or less
+     - 12
+     - 12
+   * - Lines, branches
+     - 90%
+     - 100% (267), 100% (100)
+     - 100%, 100% (earlier bench)
+   * - Mutants caught, all
+     - 26 of 30
+     - 27
+     - 30
+   * - Mutants caught, control
+     - 14 of 20
+     - 17
+     - 18
+
+One coverage exclusion stands, for the power sequencer's default arm, which
+no input reaches.
+
+Every run was also seen to fail on planted bugs in scratch copies of the
+RTL, one for each design-review row and second-review case, for
+``N_CMP`` at 32, for test mode and for unused bits. Four planted bugs passed
+the run aimed at them: the drop of writes to a switched tile that is off,
+and writes to comparators 40 to 63, neither of which shows at the ports; a
+priority encoder that prefers the higher of two neighbouring filters, which
+``config`` misses and ``workload`` catches; and ``pm_off_ack`` dropped
+before the switched reset is released, which ``power`` misses and
+``both_resets`` and ``pm_reset`` catch.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Why it survives
+   * - Top 2
+     - ``u_tile2`` comparator 0 ``hi[15]`` stuck at 1
+     - ``planes`` draws ranges with ``hi`` mostly high. More keys at the
+       bounds would catch it. Not yet done.
+   * - Top 29
+     - ``u_tile3`` comparator 22 ``lo[7]`` inverted
+     - As for 2.
+   * - Top 106
+     - ``u_tile0`` reset value of ``s1_term_wr`` inverted
+     - Needs a comparator write to each tile just before a core reset. Not
+       yet done.
+   * - Top 23, tile 100
+     - ``s1_valid`` and ``s2_valid`` stuck at 1 in a tile
+     - The top samples a tile's matches only in lookup slots, so the ports
+       never show it. A bench of the tile alone would.
+   * - Top 95 and 104, tile 93
+     - a complement mask written without ``s2_term_wr``
+     - The mask is rewritten only with its own last value, since address
+       and data load together. The sign-off's prover did not decide them.
+
+The bars pass with these survivors, but each still needs the better test
+named above.
