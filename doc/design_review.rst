@@ -76,8 +76,9 @@ were in.
      - Slice select and compare in one stage needed 610 to 650 ps against
        about 595.
      - Separate stages ``S1`` and ``S2``. Latency 12 of 16.
-     - Placed timing of the tile at SS with scan flops, clock gates, OCV and
-       uncertainty (runs/).
+     - Timing of the tile at SS with scan flops, clock gates, OCV and
+       uncertainty: +50.4 ps placed (*Tile write match at S0*), +21.4 ps
+       routed (*Tile sign-off, whole runs*).
    * - DR-8
      - medium
      - The clock budget of 350 ps top and 200 ps tile could not hold after
@@ -85,16 +86,18 @@ were in.
        M7.
      - 571 ps nominal (about 300 top, 270 tile), LVT clock cells, horizontal
        legs on M6 and vertical on M7.
-     - The insertion-delay and skew script on flat timing after clock tree
-       synthesis. Not built yet: it belongs to the first full layout pass.
+     - ``make check-tree`` on flat timing after the trees: 565.5 ps and
+       94.6 ps of skew over the registers of both levels, on the layouts of
+       19:23 (*Clock tree check*).
    * - DR-9
      - medium
      - An IR split of 0.8% tile and 1.6% top left the top short at a bump
        pitch of 100 um for each rail.
      - 0.4% tile and 2.0% top, bumps in a supply and ground checkerboard,
        wide M9 under each bump.
-     - Sign-off ``ir`` at both levels fed at the bump footprints. Not run
-       yet: it needs the routed layout.
+     - Sign-off ``ir`` at both levels fed at the bump footprints: 0.22% in
+       the tile; ``VDD`` and ``VDD_SW`` pass at the top, ``VSS`` misses with
+       4.55% at the SRAM and is open (*Top power grid and drop*).
    * - R2-1
      - high
      - The sequencer could hold the whole key port shut: with the rail
