@@ -326,3 +326,12 @@ Modes
      - top, tile
      - every clock at 5 ns
      - ``test_mode`` 1, ``scan_en`` 1
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``12e568a``, after the first pass of both levels
+to GDS and their sign-off runs. The only RTL change that the layout asked
+for registers the tile's write match at S0 (*Tile write match at S0*).
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and a record in ``runs/`` that names it.
