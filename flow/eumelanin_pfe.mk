@@ -11,6 +11,7 @@ TOP_TILE_VIEWS ?= $(TILE_HANDOFF)
 TOP_TILE_LEF = $(TOP_TILE_VIEWS)/pfe_tile.lef
 TOP_TILE_LIB = $(TOP_TILE_VIEWS)/pfe_tile_SS.lib
 TOP_TILE_GDS ?= $(TOP_TILE_VIEWS)/pfe_tile.gds
+TOP_TILE_FILES = $(TOP_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_TILE_VIEWS)/pfe_tile_$(corner).lib)
 
 RTL_TOP := $(sort $(filter-out rtl/pfe_tile%,$(wildcard rtl/*.sv)))
 TOP_SDC := $(sort $(wildcard constraints/eumelanin_pfe/*.sdc))
@@ -42,7 +43,7 @@ $(TOP)/1_synth/eumelanin_pfe.v: $(TOP)/stamps/1_synth
 
 # Layout stages: each one reads the last checkpoint and writes its own
 define top_stage
-$(TOP)/stamps/$(1): $(TOP)/$(2) $(TOP_TILE_LEF) FORCE
+$(TOP)/stamps/$(1): $(TOP)/$(2) $(TOP_TILE_FILES) FORCE
 	@$$(STAMP) $$@ $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_UPF) $(TOP)/$(2)
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
@@ -112,7 +113,7 @@ $(TOP_FINAL)/eumelanin_pfe.gds: $(TOP_FINAL)/eumelanin_pfe.def $(TOP_TILE_GDS) $
 # Early sign-off of the constraints, on the netlist and on the placement
 TOP_SIGNOFF = signoff run signoff/eumelanin_pfe.toml -j $(THREADS) -D tile_views=$(TOP_TILE_VIEWS)
 
-top-early: $(TOP)/1_synth/eumelanin_pfe.v
+top-early: $(TOP)/1_synth/eumelanin_pfe.v $(TOP_TILE_FILES)
 	$(TOP_SIGNOFF) --early $< --out $(BUILD)/signoff/eumelanin_pfe.early
 
 top-early-placed: $(TOP)/3_3_place.def
