@@ -86,9 +86,9 @@ were in.
        M7.
      - 571 ps nominal (about 300 top, 270 tile), LVT clock cells, horizontal
        legs on M6 and vertical on M7.
-     - ``make check-tree`` on flat timing after the trees: 565.5 ps and
-       94.6 ps of skew over the registers of both levels, on the layouts of
-       19:23 (*Clock tree check*).
+     - ``make check-tree`` on flat timing after the trees: 509.0 ps and
+       64.4 ps of skew over the registers of both levels, on the final
+       layouts (*Clock tree check*).
    * - DR-9
      - medium
      - An IR split of 0.8% tile and 1.6% top left the top short at a bump

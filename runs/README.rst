@@ -100,11 +100,11 @@ command recorded for the tile's whole run.
    * - *Flat timing check*
      - both
      - placement and routing
-     - FF hold -0.8 ps on two key inputs, layouts of 19:23
+     - FF hold -3.2 ps on key inputs, final layouts
    * - *Clock tree check*
      - both
      - routing
-     - 565.5 ps, skew 94.6 ps, layouts of 19:23
+     - 509.0 ps, skew 64.4 ps, final layouts
    * - *SLVT share check*
      - both
      - placement and routing

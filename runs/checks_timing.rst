@@ -139,3 +139,24 @@ Not checked
 Crosstalk and the SRAM's own timing beyond its typical view with the SDC's
 10% derate. The placed runs time ideal clocks, so their hold figures say
 little.
+
+Final layouts
+-------------
+
+``make -j2 -k checks`` on the final layouts (tile of 20:20, top of 20:54).
+Every other check passed on them. Flat timing still fails hold at FF, now
+by 3.2 ps, on key inputs whose hold padding the top sized against the mean
+clock arrival of its own registers, which is later than the mean over both
+levels that this check counts from::
+
+    pass func SS: setup WNS 15.3 ps TNS 0.0 ps, hold WNS 28.6 ps TNS 0.0 ps
+    FAIL func FF: setup WNS 203.7 ps TNS 0.0 ps, hold WNS -3.2 ps TNS -12.7 ps
+    pass func_swoff SS: setup WNS 15.3 ps TNS 0.0 ps, hold WNS 28.6 ps TNS 0.0 ps
+    FAIL func_swoff FF: setup WNS 203.7 ps TNS 0.0 ps, hold WNS -3.2 ps TNS -12.7 ps
+    pass shift SS: setup WNS 2117.4 ps TNS 0.0 ps, hold WNS 44.4 ps TNS 0.0 ps
+    pass shift FF: setup WNS 2298.0 ps TNS 0.0 ps, hold WNS 12.2 ps TNS 0.0 ps
+
+The worst path is ``key_tag[3]`` into ``u_ingress.in_tag[3]``, with two
+hold buffers already on it. The miss stays listed. Closing it needs the
+top's hold repair to count from the same reference, or a few picoseconds
+more padding on the key inputs.

@@ -59,3 +59,15 @@ must fail there, and it did::
     FAIL clk_core at SS: insertion delay 4365.5 to 24290.2 ps, skew 19924.7 ps: no clock tree, insertion delay 24290.2 ps over 600 ps, skew 19924.7 ps over 100 ps
 
 Not checked: ``clk_pm``, and the tree at FF.
+
+Final layouts
+-------------
+
+``make check-tree`` on the final layouts (tile of 20:20, top of 20:54, the
+ones that the sign-off runs judged)::
+
+    clock tree cells: 251 in the top, 336 in u_tile0
+    registers: 55349, 53584 of them in the tiles
+    shortest insertion delay 444.6 ps at u_tile1/s2_hits[2]$_DFF_P_/CLK
+    longest insertion delay 509.0 ps at u_table.res_valid$_SDFF_PP0_/CLK
+    pass clk_core at SS: insertion delay 444.6 to 509.0 ps, skew 64.4 ps
