@@ -113,3 +113,7 @@ command recorded for the tile's whole run.
      - top
      - placement and routing
      - no X reaches an always-on flop; outputs known after reset
+   * - *Top sign-off, whole run*
+     - top
+     - sign-off
+     - did not finish; gatesim fails on the routed netlist in ``power``
