@@ -22,5 +22,12 @@ on the same layout.
 The gatesim miss is on the routed netlist only. The four top-level chains
 end at ``scan_out[35:32]`` through an AND with ``test_mode``, and the path
 from the ``test_mode`` port to each AND, a chain of slew buffers, is intact
-in the final netlist. We have not found why the ports read 1 with
-``test_mode`` low. The miss stands in ``signoff/pending`` with its figure.
+in the final netlist. The likely cause is a race in the bench rather than
+the layout. The ``power`` run lowers ``test_mode`` right after a falling
+edge of ``clk_core`` (``idle`` returns from ``send``, which waits for that
+edge), and the bench checks ``scan_out`` on the same falling edge. In the
+RTL those four bits are constant, so the check never sees a change. In the
+netlist it can see the AND's output from before ``test_mode`` fell, which
+still holds the chain tails captured in test mode. We have not confirmed
+this with a changed run. The miss stands in ``signoff/pending`` with its
+figure.
