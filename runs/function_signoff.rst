@@ -16,8 +16,11 @@ Runs:
 * ``signoff run signoff/eumelanin_pfe.toml -j 4 --only lock,design,bench``
   on the final bench and the real configuration: 13 of 13 items passed.
 * ``signoff run signoff/pfe_tile.toml -j 4 --only lock,design,bench,mutants``
-  on the final bench: passed. Coverage of the tile was last run on the bench
-  before its last runs were added, and gave 100% of lines and branches.
+  on the final bench: passed.
+* ``make check`` from a clean checkout of commit ``4f65be0`` plus the fix of
+  the tile-view rules: the tile's function run (lock, design, bench, goals,
+  coverage, mutants) passed with 100% of lines and branches, mutants 30 of
+  30 and 18 of 20. The top's function run had not finished at the stop.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,7 @@ Runs:
    * - Lines, branches
      - 90%
      - 100% (267), 100% (100)
-     - 100%, 100% (earlier bench)
+     - 100%, 100%
    * - Mutants caught, all
      - 26 of 30
      - 27
