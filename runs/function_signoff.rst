@@ -17,7 +17,7 @@ Runs:
   on the final bench and the real configuration: 13 of 13 items passed.
 * ``signoff run signoff/pfe_tile.toml -j 4 --only lock,design,bench,mutants``
   on the final bench: passed.
-* ``make check`` from a clean checkout of commit ``4f65be0`` plus the fix of
+* ``make check`` from a clean checkout of commit ``78759ee``, then ``f3651b0`` with the fix of
   the tile-view rules: the tile's function run (lock, design, bench, goals,
   coverage, mutants) passed with 100% of lines and branches, mutants 30 of
   30 and 18 of 20. The top's function run had not finished at the stop.
