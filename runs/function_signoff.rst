@@ -20,7 +20,13 @@ Runs:
 * ``make check`` from a clean checkout of commit ``78759ee``, then ``f3651b0`` with the fix of
   the tile-view rules: the tile's function run (lock, design, bench, goals,
   coverage, mutants) passed with 100% of lines and branches, mutants 30 of
-  30 and 18 of 20. The top's function run had not finished at the stop.
+  30 and 18 of 20. The top's function run passed too (27 of 30, 17 of 20)
+  with the same six survivors as below, so the bench changes aimed at 2, 29
+  and 106 did not catch the drawn mutants, although the bench fails on
+  hand-planted versions of them. The whole ``make check`` took 50 minutes
+  on a machine shared with other runs, against an aim of 20; 7 steps
+  passed, and the top's early sign-off and floorplan check failed on the
+  missing TT and FF tile views that the rule fix then supplied.
 
 .. list-table::
    :header-rows: 1
@@ -74,15 +80,15 @@ Survivors
      - Why it survives
    * - Top 2
      - ``u_tile2`` comparator 0 ``hi[15]`` stuck at 1
-     - ``planes`` draws ranges with ``hi`` mostly high. More keys at the
-       bounds would catch it. Not yet done.
+     - ``planes`` draws ranges with ``hi`` mostly high. A planted copy
+       fails, but the drawn mutant (in ``u_tile2`` only) still survives.
    * - Top 29
      - ``u_tile3`` comparator 22 ``lo[7]`` inverted
      - As for 2.
    * - Top 106
      - ``u_tile0`` reset value of ``s1_term_wr`` inverted
-     - Needs a comparator write to each tile just before a core reset. Not
-       yet done.
+     - Needs a comparator write to each tile just before a core reset. A
+       planted copy fails, but the drawn mutant still survives.
    * - Top 23, tile 100
      - ``s1_valid`` and ``s2_valid`` stuck at 1 in a tile
      - The top samples a tile's matches only in lookup slots, so the ports
