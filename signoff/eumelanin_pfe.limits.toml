@@ -73,3 +73,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: a 2:1 die around two rows of four tiles (each a
+# square at 52% utilization, 85.86 um), 12 um channels and the strips for the
+# top's own logic, 423.36 x 211.68 um = 89,617 um2
+[[goal]]
+figure = "die_area_um2"
+max = 90000

@@ -28,3 +28,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: a square at 52% utilization of the synthesized tile
+# with N_CMP = 40, 85.86 x 85.86 um = 7,372 um2
+[[goal]]
+figure = "die_area_um2"
+max = 7400

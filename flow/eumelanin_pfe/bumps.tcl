@@ -9,9 +9,9 @@ open_stage 5_4_fill.odb
 set block [ord::get_db_block]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
-# Bump columns stand on the M9 straps of the 25 um lattice, half a strap's
-# width in from the left edge of a widened strap. The right edge's VSS
-# strap has none. Supply and ground columns take rows half a pitch apart,
+# Bump columns stand on the M9 straps of the 25 um lattice. The VSS straps
+# at the right edge and over the SRAM are off the lattice and have none.
+# Supply and ground columns take rows half a pitch apart,
 # which makes the checkerboard.
 set points {VDD {} VDD_SW {} VSS {}}
 foreach net {VDD VDD_SW VSS} {

@@ -20,14 +20,9 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 
-# Test nets
-# scan_en and test_mode are constant under case analysis, so the timer gives
-# their nets no slew, but sign-off holds them to the slew limit too. Their
-# case analysis is lifted for one more repair of slew, with a margin for
-# the detailed routes.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $test_net_slew_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Test nets: one more repair of their slew, with a margin for the detailed
+# routes
+repair_test_net_slew $test_net_slew_margin
 
 detailed_placement
 check_placement

@@ -290,3 +290,47 @@ proc pad_input_hold {} {
   }
   set_input_delay {*}$::core_clock -min [expr {-$input_hold_pad}] [concat $::key_inputs $::core_inputs]
 }
+
+# Slew repair of the test nets alone
+# scan_en and test_mode are constant under case analysis, so the timer gives
+# their nets no slew, but sign-off holds them to the slew limit too. Their
+# case analysis is lifted for one repair of slew with a margin. The repair
+# reaches every net near its limit, so all nets but the test ports' buffer
+# trees are held for it: on the global routes it had put 97 buffers on data
+# wires, and cost the encoder's path to the SRAM 37 ps.
+proc repair_test_net_slew {margin} {
+  set block [ord::get_db_block]
+  set ports {scan_en test_mode}
+  set tree {}
+  set queue [lmap port $ports { [$block findBTerm $port] getNet }]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $tree [$net getName]]} continue
+    dict set tree [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[dict exists $tree [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "test nets: [dict size $tree], held for their slew repair: [llength $held]"
+  unset_case_analysis [get_ports $ports]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports $ports]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}

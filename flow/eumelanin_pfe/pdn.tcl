@@ -56,8 +56,6 @@ set switched_from [expr {$switched_from - $channel_limit / 2}]
 set sram_box [box_um [[ord::get_db_block] findInst [get_full_name [get_cells -filter "ref_name == fakeram7_128x64"]]]]
 set index 0
 for {set x $grid_m9_offset} {$x + $grid_m9_width < $die_width} {set x [expr {$x + $grid_m9_step}]} {
-  set width $grid_m9_width
-  set center $x
   if {$index % 2} {
     set net VSS
   } elseif {$x > $switched_from && $x + $grid_m9_width < $switched_to} {
@@ -66,26 +64,28 @@ for {set x $grid_m9_offset} {$x + $grid_m9_width < $die_width} {set x [expr {$x 
     set net VDD
   }
 
-  # The SRAM's VSS
-  # The SRAM draws a quarter of the top's power, and the nearest VSS bumps
-  # stand on the column left of it. That column widens to the right, up to
-  # the next supply strap, so that it covers the SRAM's VSS straps on M8.
-  if {$net eq "VSS" && $x < [lindex $sram_box 0] && $x + $grid_m9_step > [lindex $sram_box 0]} {
-    set right [expr {$x + $grid_m9_step - $grid_m9_width / 2 - $grid_m9_gap}]
-    set width [expr {$right - ($x - $grid_m9_width / 2)}]
-    set center [expr {$right - $width / 2}]
-  }
-  add_pdn_stripe -grid top -layer M9 -width $width -pitch $die_width -offset $center \
+  add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width -offset $x \
     -number_of_straps 1 -nets $net
   incr index
 }
 
 # The right strip's VSS
-# The nearest VSS bumps stand 25 um left of the SRAM, which draws a quarter
-# of the top's power. A VSS strap along the right edge, under no bump,
-# gathers the M8 VSS straps of the whole height for it.
+# The nearest VSS bumps stand 17 um left of the SRAM, which draws a quarter
+# of the top's power, and a VDD bump column crosses the SRAM. A VSS strap
+# along the right edge, under no bump, gathers the M8 VSS straps of the
+# whole height, and a second one stands over the SRAM's left end, 4 um clear
+# of the VDD column, where the SRAM's own M8 VSS straps join it. Bars tie
+# that strap to the bump column at the SRAM's height (below).
 add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width \
   -offset [expr {$die_width - $grid_m9_edge_inset}] -number_of_straps 1 -nets VSS
+set sram_column [expr {$grid_m9_offset + $grid_m9_step * floor(([lindex $sram_box 0] - $grid_m9_offset) / $grid_m9_step)}]
+set sram_strap_right [expr {$sram_column + $grid_m9_step - $grid_m9_width / 2 - $grid_m9_gap}]
+set sram_strap [expr {$sram_strap_right - $grid_m9_width / 2}]
+if {$sram_strap_right <= [lindex $sram_box 0]} {
+  error "the VSS strap at $sram_strap misses the SRAM at [lindex $sram_box 0]"
+}
+add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width -offset $sram_strap \
+  -number_of_straps 1 -nets VSS
 
 # Switched tiles
 # Over the switched tiles the M7 straps carry VDD_SW down to their M6 pins
@@ -122,6 +122,43 @@ add_pdn_connect -grid sram -layers {M7 M8}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# Bars from the VSS bump column left of the SRAM to the strap over it
+# M9 runs upright, so the grid generator draws no bars across. They are
+# special wires of VSS, 3.6 um tall, so that no M9 shape is wider than the
+# deck's 4 um, and the pins stay on the straps that the generator drew.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set vss_wire {}
+set column {}
+set strap {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$center == round($sram_column * $dbu)} {
+      set column $box
+      set vss_wire $swire
+    }
+    if {$center == round($sram_strap * $dbu)} {
+      set strap $box
+    }
+  }
+}
+if {$column eq "" || $strap eq ""} {
+  error "no VSS strap on M9 at $sram_column um or at $sram_strap um"
+}
+set m9 [$column getTechLayer]
+set overlap [expr {round($sram_bar_overlap * $dbu)}]
+set bar_height [expr {round($sram_bar_height * $dbu)}]
+set bars 0
+for {set y [expr {round(([lindex $sram_box 1] - $sram_bar_height / 2) * $dbu)}]} \
+    {$y < round([lindex $sram_box 3] * $dbu)} {incr y [expr {round($sram_bar_pitch * $dbu)}]} {
+  odb::dbSBox_create $vss_wire $m9 [expr {[$column xMax] - $overlap}] [expr {$y - $bar_height / 2}] \
+    [expr {[$strap xMin] + $overlap}] [expr {$y + $bar_height / 2}] STRIPE
+  incr bars
+}
+puts "VSS bars at the SRAM: $bars, from the column at $sram_column um to the strap at $sram_strap um"
 
 # Every supply pin on a net, and every net joined to its pins
 check_supplies

@@ -50,8 +50,9 @@ set grid_m9_width 3.2
 set grid_m9_offset 12.5
 set grid_m9_step 25.0
 set grid_m9_edge_inset 4.0
-# A widened M9 strap keeps 4 um from its neighbour. At 2 um the grid
-# generator silently dropped the neighbour, which left the SRAM's VDD open.
+# The VSS strap over the SRAM keeps 4 um from the VDD column. At 2 um the
+# grid generator silently dropped that column, which left the SRAM's VDD
+# open. M9 bars tie the strap to the VSS bump column at the SRAM's height.
 set grid_m9_gap 4.0
 set sram_bar_height 3.6
 set sram_bar_pitch 5.0
