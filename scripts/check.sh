@@ -34,10 +34,10 @@ step() {
   record "$name" $? $((SECONDS - start))
 }
 
-# Function of both levels, in the background. Mutants are left to
-# make function and make signoff: building their proof takes the top
-# about 45 minutes.
-FUNCTION_CHECKS=lock,design,bench,goals,coverage
+# Function of both levels, mutants included, in the background. The
+# mutant runs are the longest steps (about 40 minutes for the top), so they
+# start first and the layout steps run beside them.
+FUNCTION_CHECKS=lock,design,bench,goals,coverage,mutants
 start_function=$SECONDS
 signoff run signoff/pfe_tile.toml -j 4 --only $FUNCTION_CHECKS --out build/signoff/check_pfe_tile \
   > "$LOGS/function_pfe_tile.log" 2>&1 &
