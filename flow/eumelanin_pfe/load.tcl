@@ -6,13 +6,24 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set results $::env(RESULTS_DIR)
 
-proc read_libraries {} {
+# The kit's cell views of one corner, as sign-off reads them. The kit holds
+# a second, later SIMPLE RVT view at FF, which sign-off does not read.
+proc cell_libraries {corner} {
   global lib_dir
+  set files {}
   foreach vt {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+proc read_libraries {} {
+  foreach file [cell_libraries SS] {
+    read_liberty $file
   }
   foreach lib $::env(ADDITIONAL_LIBS) {
     read_liberty $lib
@@ -215,11 +226,8 @@ proc open_stage_corners {checkpoint} {
   global platform results lib_dir
   define_corners SS FF
   foreach corner {SS FF} {
-    foreach vt {R L SL} {
-      foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]
-      }
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    foreach file [cell_libraries $corner] {
+      read_liberty -corner $corner $file
     }
     foreach lib $::env(ADDITIONAL_LIBS) {
       read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $lib]
