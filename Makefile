@@ -25,6 +25,7 @@ include flow/pfe_tile.mk
 include flow/eumelanin_pfe.mk
 include tb/bench.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: all
 all: gds

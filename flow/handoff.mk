@@ -1,0 +1,105 @@
+# Hand-off views of both levels for the level above, in one folder
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TILE := $(HANDOFF)/pfe_tile
+HANDOFF_TOP := $(HANDOFF)/eumelanin_pfe
+HANDOFF_CORNERS := SS TT FF
+SRAM_LIB := $(TOP_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+TOP_VIEWS_SDC := constraints/eumelanin_pfe/views/views.sdc
+
+HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_TILE)/pfe_tile,.lef .gds .v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/pfe_tile_$(corner).lib $(HANDOFF_TILE)/pfe_tile_$(corner).spef) \
+  $(foreach mode,$(TILE_MODES),$(HANDOFF_TILE)/pfe_tile_$(mode).sdc)
+HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/eumelanin_pfe,.lef .gds .v .upf) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/eumelanin_pfe_$(corner).lib $(HANDOFF_TOP)/eumelanin_pfe_$(corner).spef) \
+  $(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/eumelanin_pfe_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/pfe_tile.checked $(HANDOFF)/eumelanin_pfe.checked
+
+define copy_view
+@mkdir -p $(@D)
+cp $< $@
+endef
+
+# Tile: its final files and the views that the top is built on
+$(HANDOFF_TILE)/pfe_tile.lef: $(TILE_HANDOFF)/pfe_tile.lef
+	$(copy_view)
+
+$(HANDOFF_TILE)/pfe_tile.gds: $(TILE_HANDOFF)/pfe_tile.gds
+	$(copy_view)
+
+$(HANDOFF_TILE)/pfe_tile_%.lib: $(TILE_HANDOFF)/pfe_tile_%.lib
+	$(copy_view)
+
+$(HANDOFF_TILE)/pfe_tile.v: $(TILE_FINAL).v
+	$(copy_view)
+
+$(HANDOFF_TILE)/pfe_tile_%.spef: $(TILE_FINAL)_%.spef
+	$(copy_view)
+
+$(HANDOFF_TILE)/pfe_tile_%.sdc: $(TILE_FINAL)_%.sdc
+	$(copy_view)
+
+# Top: its final files. The netlist is the one without taps and fill, as
+# the tile's is.
+$(TOP_FINAL)/eumelanin_pfe_logic.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/eumelanin_pfe_$(corner).spef): \
+  $(TOP_FINAL)/eumelanin_pfe.def ;
+
+$(HANDOFF_TOP)/eumelanin_pfe.gds: $(TOP_FINAL)/eumelanin_pfe.gds
+	$(copy_view)
+
+$(HANDOFF_TOP)/eumelanin_pfe.v: $(TOP_FINAL)/eumelanin_pfe_logic.v
+	$(copy_view)
+
+$(HANDOFF_TOP)/eumelanin_pfe.upf: $(TOP_FINAL)/eumelanin_pfe.upf
+	$(copy_view)
+
+$(HANDOFF_TOP)/eumelanin_pfe_%.spef: $(TOP_FINAL)/eumelanin_pfe_%.spef
+	$(copy_view)
+
+$(HANDOFF_TOP)/eumelanin_pfe_%.sdc: $(TOP_FINAL)/eumelanin_pfe_%.sdc
+	$(copy_view)
+
+# Top: abstract and timing views from the routed database, each Liberty in
+# a session of its own with the macros' views of its corner
+$(HANDOFF)/stamps/eumelanin_pfe_lef: $(TOP)/5_4_fill.odb FORCE
+	@$(STAMP) $@ $(TOP_FLOW)/load.tcl $(TOP_FLOW)/abstract.tcl $(PNR_TOP_HOOKS) $(TOP)/5_4_fill.odb
+
+$(HANDOFF_TOP)/eumelanin_pfe.lef: $(HANDOFF)/stamps/eumelanin_pfe_lef
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF)/logs
+	$(TOP_ENV) VIEW_DIR=$(HANDOFF_TOP) $(PNR) $(TOP_FLOW)/abstract.tcl > $(HANDOFF)/logs/eumelanin_pfe_lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/eumelanin_pfe_lef.log; exit 1; }
+
+HANDOFF_LIB_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stamps/eumelanin_pfe_$(corner)_lib)
+
+$(HANDOFF_LIB_STAMPS): $(HANDOFF)/stamps/eumelanin_pfe_%_lib: $(TOP)/5_4_fill.odb $(TOP_FINAL)/eumelanin_pfe_%.spef $(TOP_TILE_VIEWS)/pfe_tile_%.lib FORCE
+	@$(STAMP) $@ $(TOP_FLOW)/load.tcl $(TOP_FLOW)/views.tcl $(PNR_TOP_HOOKS) $(TOP_SDC) $(TOP_VIEWS_SDC) $(SRAM_LIB) \
+	  $(filter-out FORCE,$^)
+
+$(HANDOFF_TOP)/eumelanin_pfe_%.lib: $(HANDOFF)/stamps/eumelanin_pfe_%_lib
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF)/logs
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) VIEW_MACRO_LIBS="$(TOP_TILE_VIEWS)/pfe_tile_$*.lib $(SRAM_LIB)" \
+	  $(PNR) $(TOP_FLOW)/views.tcl > $(HANDOFF)/logs/eumelanin_pfe_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/eumelanin_pfe_$*.log; exit 1; }
+
+# Each level's LEF and Liberty held to its netlist, SDC and supplies
+$(HANDOFF)/pfe_tile.checked: $(HANDOFF_TILE_VIEWS) scripts/check_views.py
+	@rm -f $@
+	@mkdir -p $(HANDOFF)/logs
+	@python3 scripts/check_views.py --top pfe_tile --netlist $(HANDOFF_TILE)/pfe_tile.v \
+	  --lef $(HANDOFF_TILE)/pfe_tile.lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_TILE)/pfe_tile_$(corner).lib) \
+	  $(foreach mode,$(TILE_MODES),--sdc $(HANDOFF_TILE)/pfe_tile_$(mode).sdc) --power VDD --ground VSS \
+	  > $(HANDOFF)/logs/check_pfe_tile.log 2>&1; status=$$?; \
+	  grep -hE '^FAIL|^views of' $(HANDOFF)/logs/check_pfe_tile.log; exit $$status
+	@touch $@
+
+$(HANDOFF)/eumelanin_pfe.checked: $(HANDOFF_TOP_VIEWS) scripts/check_views.py
+	@rm -f $@
+	@mkdir -p $(HANDOFF)/logs
+	@python3 scripts/check_views.py --top eumelanin_pfe --netlist $(HANDOFF_TOP)/eumelanin_pfe.v \
+	  --lef $(HANDOFF_TOP)/eumelanin_pfe.lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_TOP)/eumelanin_pfe_$(corner).lib) \
+	  $(foreach mode,$(TOP_MODES),--sdc $(HANDOFF_TOP)/eumelanin_pfe_$(mode).sdc) --upf $(HANDOFF_TOP)/eumelanin_pfe.upf \
+	  > $(HANDOFF)/logs/check_eumelanin_pfe.log 2>&1; status=$$?; \
+	  grep -hE '^FAIL|^views of' $(HANDOFF)/logs/check_eumelanin_pfe.log; exit $$status
+	@touch $@
