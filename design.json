@@ -64,7 +64,9 @@
       "+test=both_resets +verilator+rand+reset+2",
       "+test=power",
       "+test=bist",
-      "+test=handshake_reset"
+      "+test=handshake_reset",
+      "+test=reset_access +verilator+rand+reset+2",
+      "+test=handshake_cycles +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -150,3 +150,64 @@ priority encode, the SRAM read into the result register, the port budgets
 against the mean clock arrival, the 2:1 outline and the pin counts on the
 tile and die edges, and the case analysis of the three modes. The tile size
 was later revised from trial synthesis (see the plan).
+
+Reset tests
+-----------
+
+The requirements ask for each reset alone in mid-traffic, an access in the
+first cycle after each reset ends, the resets at their minimum length alone
+and together from a random start, and a reset in each cycle of a transfer
+between the clocks. *Eumelanin-PFE interface* (Resets) gives what the bench
+checks for each. The runs below cover them. In the sign-off ``reset_access``
+and ``handshake_cycles`` start from a random state, as ``both_resets`` does.
+In ``make bench`` only ``both_resets`` does, and the others start from
+unknown values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Item
+     - Covered by
+   * - ``rst_core_n`` alone in mid-traffic
+     - ``core_reset`` (4, 5 and 23 edges with writes in flight),
+       ``reset_access`` (a word written at F-8 lands, and writes from F+2 to
+       R+6 are refused)
+   * - ``rst_pm_n`` alone in mid-traffic
+     - ``pm_reset`` (12 phases against ``clk_core``, traffic on columns 2
+       and 3), ``reset_access`` (a write to tile 4 at every ``clk_core``
+       edge from P+3 to Q+2, each dropped)
+   * - A key in the first cycle after ``rst_core_n`` ends
+     - ``core_reset`` (R+7 accepted, R+1 to R+6 dropped)
+   * - A configuration write in the first cycle after ``rst_core_n`` ends
+     - ``core_reset`` (OR masks of tiles 0 and 6 at R+7, a default action at
+       R+6 dropped)
+   * - The pm request in the first cycle after ``rst_core_n`` ends
+     - ``reset_access`` (``pm_off_req`` rising, and in a second reset
+       falling, in the ``clk_core`` cycle after R)
+   * - ``bist_run`` across the end of ``rst_core_n``
+     - ``reset_access`` (held through the reset, the March starts at R+2)
+   * - A key, a write to tiles 0 to 3 and a write to tile 4 in the first
+       cycle after ``rst_pm_n`` ends
+     - ``reset_access``
+   * - The pm request in the first cycle after ``rst_pm_n`` ends
+     - ``reset_access`` (``pm_off_req`` raised with the release, dropped and
+       raised in the ``clk_pm`` cycle after Q, and a pulse inside the reset)
+   * - Both resets at the minimum length from a random start
+     - ``both_resets`` (both at 4 edges at power-up, then four orders at
+       4 edges)
+   * - ``rst_core_n`` at the minimum length from a random start
+     - ``reset_access`` (4 edges at power-up, ``rst_pm_n`` 5 to 8 edges)
+   * - ``rst_pm_n`` at the minimum length from a random start
+     - ``handshake_cycles`` (4 edges at power-up, ``rst_core_n`` longer)
+   * - Each reset below the minimum
+     - ``reset_access`` (``rst_core_n`` at one edge, ``rst_pm_n`` at one,
+       two and three)
+   * - ``rst_core_n`` in each cycle of the power handshake
+     - ``handshake_cycles`` (F at each of the 120 ``clk_core`` edges from
+       the second after the request, in a power-down and in a power-up),
+       ``handshake_reset``
+       (each of 16 ``clk_pm`` cycles)
+   * - ``rst_pm_n`` in each cycle of the power handshake
+     - ``handshake_reset`` (each of 16 ``clk_pm`` cycles of a power-down and
+       of a power-up)

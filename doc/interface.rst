@@ -318,64 +318,183 @@ has no backpressure.
 Resets
 ------
 
-Both reset inputs are asynchronous. Each passes through a two-flop
-synchronizer in its own domain for assertion and release alike, and every
-register uses a synchronous reset.
+Both reset inputs are asynchronous at the pins. Each passes a two-flop
+synchronizer on its own clock, for assertion and release alike, and every
+register that a reset clears has a synchronous reset. The edges below are used
+throughout this section.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Clock
+     - Definition
+   * - F
+     - ``clk_core``
+     - First rising edge at which ``rst_core_n`` is sampled low
+   * - R
+     - ``clk_core``
+     - First rising edge after F at which ``rst_core_n`` is sampled high
+   * - P
+     - ``clk_pm``
+     - First rising edge at which ``rst_pm_n`` is sampled low
+   * - Q
+     - ``clk_pm``
+     - First rising edge after P at which ``rst_pm_n`` is sampled high
+
+The core reset acts at the edges F+2 to R+1 and the tiles take it one edge
+later, because ``tile_rst`` is registered once more. The sequencer is held in
+reset at the edges P+2 to Q+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 36 30
 
    * - Reset
      - Minimum length
      - Clears
      - Keeps
    * - ``rst_core_n``
-     - low over 4 rising edges of ``clk_core``
-     - Every pipeline valid bit, all results in flight, every OR mask in all
-       eight tiles, the default action, the memory test, the isolation state
-       (to isolated)
-     - Comparators, term masks, the action table, the power sequencer
+     - Low at 4 rising edges of ``clk_core``, at least 3.4 ns
+     - Every valid bit of the pipeline and every result in flight, the OR
+       masks of all eight tiles, the default action (to zero), the memory
+       test with ``bist_done`` and ``bist_fail``. While it acts, tiles 4 to
+       7 are isolated and held in reset.
+     - Comparators, term masks, the action table, the power sequencer and
+       ``pm_off_ack``
    * - ``rst_pm_n``
-     - low over 4 rising edges of ``clk_pm``
-     - The power sequencer, which returns to isolation and switched reset
-       requested
-     - Everything on ``clk_core``
+     - Low at 4 rising edges of ``clk_pm``, at least 40.1 ns
+     - The power sequencer, which returns to Off, and through it the OR
+       masks of tiles 4 to 7
+     - Tiles 0 to 3, the key port, the action table, the default action and
+       the memory test
+
+Minimum length
+~~~~~~~~~~~~~~
+
+The minimum counts the rising edges at which the pin is sampled low with setup
+and hold met. A pulse of unknown phase covers four such edges when it lasts
+four periods plus the first flop's setup and hold, which we round up to
+3.4 ns for ``rst_core_n`` and 40.1 ns for ``rst_pm_n``. A core reset needs
+``clk_core`` alone. A ``clk_pm`` reset needs both clocks, because the core side
+applies the isolation and the switched reset that the sequencer asks for.
+
+The logic needs less. Every ``clk_core`` register that the core reset clears
+takes it at F+2 (the tiles at F+3), and the clock gates in front of those
+registers open on reset. No pipeline has to drain and nothing on ``clk_pm``
+answers a core reset, so one edge is enough and four leave three of margin.
+
+For ``rst_pm_n`` the handshake sets the need. The sequencer is in Off at P+2.
+Its two requests reach the core side and are applied within six ``clk_core``
+cycles (5 ns), less than one ``clk_pm`` period, so both acknowledgements are
+sampled at P+3. The sequencer leaves reset at Q+2, and its first step reads the
+acknowledgement of the switched reset as sampled at Q+1. With two edges or more
+that is the answer to the reset's own request, and four leave two of margin.
+After a reset of one edge the sequencer reads the acknowledgement from before
+the request and releases the isolation without waiting for the core side to
+release the switched reset. The core side still keeps the order, since the two
+releases are a full ``clk_pm`` cycle apart and each takes it six ``clk_core``
+cycles.
+
+Ports during a reset
+~~~~~~~~~~~~~~~~~~~~
+
+No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Port
+     - Logic behind it
+     - Closed
+   * - ``key_valid`` and the key bundle
+     - Input register, sideband, tiles
+     - From F+2 to R+6. A packet presented there is dropped, lookup or
+       write.
+   * - Writes to tiles 4 to 7
+     - Tiles 4 to 7
+     - While they are held in reset, and from P+3 to Q+2 after a
+       ``clk_pm`` reset
+   * - ``bist_run``
+     - Memory test
+     - From F+2 to R+1. A request that is low again by R+2 is lost.
+   * - ``pm_off_req``, ``pm_pgood``
+     - Power sequencer
+     - From P+2 to Q+1. Their levels before Q are ignored.
+   * - The sequencer's requests, at the core side
+     - Isolation and switched reset of tiles 4 to 7
+     - From F+2 to R+1, while both are held applied and reported to the
+       sequencer
 
 Core reset
 ~~~~~~~~~~
 
-Let F be the first rising edge of ``clk_core`` at which ``rst_core_n`` is
-sampled low. Packets accepted at F and F+1 may be lost, and results due at F
-and F+1 still appear, each one correct. From edge F+2 on, ``res_valid`` is
-low and the key port is closed. A configuration write accepted at F or F+1
-may land in part. Since every OR mask is cleared, this changes no result.
+A lookup accepted at edge E is due at E+11, when ``res_valid`` rises for it.
+Results due at F and F+1 still appear, each one whole and correct. From F+2
+``res_valid`` stays low until the first lookup accepted at R+7 or later
+returns, so every lookup accepted from F-9 to F+1 is lost. The key port drops
+every packet presented from F+2 to R+6 and opens at R+7, so a packet presented
+at R+7 is accepted.
 
-Let R be the first rising edge at which ``rst_core_n`` is sampled high again.
-The key port opens at edge R+7: a packet presented at R+7 is accepted, and
-every packet before it is dropped.
+Every write accepted at F-8 or earlier has landed whole. A write accepted
+from F-7 to F+1 may be lost or land in part, for example a comparator with
+its new select and mask and its old constants. The OR masks and the default
+action are cleared anyway, but comparators, term masks and action entries
+are kept, so software writes again every such word that it sent from F-7 on.
 
-After a core reset every filter matches nothing, so a lookup gets the default
-action, which is all zeros. Filters 0 to 127 must be reloaded. When the power
-sequencer is on, tiles 4 to 7 accept writes from R+7 as tiles 0 to 3 do.
+After R+7 every filter matches nothing and a lookup gets the default action,
+which is zero. Filters 0 to 127 must be reloaded. When the power sequencer is
+on, tiles 4 to 7 accept writes from R+7 as tiles 0 to 3 do.
 
-A core reset does not touch ``clk_pm`` logic. ``pm_off_ack`` keeps its value.
+A core reset ends a March at once and clears ``bist_done`` and
+``bist_fail``. The table then holds whatever the March had written, so every
+entry must be written again. ``bist_run`` is sampled again from R+2, so a
+request held through the reset starts a new March at R+2, and the key port
+stays closed until that March is over.
+
+A core reset does not touch ``clk_pm`` logic. While it acts, the core side
+holds tiles 4 to 7 isolated and in reset and reports both to the sequencer,
+and from R+2 it follows the sequencer's requests again. So a power-down under
+way goes on, sometimes sooner, and ``pm_off_ack`` still rises within 16
+``clk_pm`` cycles of the request. A power-up under way waits for the core
+reset, and ``pm_off_ack`` falls at most 16 ``clk_pm`` cycles after the later
+of R and the request. In On and in Off ``pm_off_ack`` keeps its value.
 
 Power sequencer reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-A reset of ``clk_pm`` alone asks for isolation and the switched reset, and then
-runs the power-up sequence again (see `Power handshake`_). The core side
-applies the clamps of both columns before it resets tiles 4 to 7, so every
-lookup is evaluated either with all eight tiles or with tiles 0 to 3 alone.
-Tiles 0 to 3 keep their filters and keep working throughout, and the key port
-stays open. Filters 64 to 127 must be reloaded once ``pm_off_ack`` is low
-again.
+A reset of ``clk_pm`` alone puts the sequencer in Off at P+2, which raises
+``pm_off_ack`` there if it was low. The sequencer asks for isolation and the
+switched reset. The core side applies the clamps of both columns and then
+resets tiles 4 to 7, within six ``clk_core`` cycles of P+2, so every lookup is
+evaluated either with all eight tiles or with tiles 0 to 3 alone. Writes to
+tiles 4 to 7 accepted between P+3 and Q+2 are dropped, and they stay dropped
+after Q+2 while the sequencer stays in Off.
+
+Tiles 0 to 3 keep their filters and keep working throughout. The key port
+stays open, so a lookup or a write to tiles 0 to 3 in the first ``clk_core``
+cycle after ``rst_pm_n`` rises is accepted as in any other cycle. The OR masks
+of tiles 4 to 7 are cleared, and filters 64 to 127 must be reloaded once
+``pm_off_ack`` is low again.
+
+The sequencer acts on ``pm_off_req`` and ``pm_pgood`` as sampled from Q on.
+When the board asks for power at Q (``pm_off_req`` low and ``pm_pgood``
+high), the sequencer runs the power-up sequence and ``pm_off_ack`` falls at
+most 16 ``clk_pm`` cycles after Q. A request first sampled at Q+1 or later is
+served after that power-up, as if it had come in On. For example,
+``pm_off_req`` rising just after Q lets ``pm_off_ack`` fall at Q+8 and rise
+again at Q+15, while ``pm_off_req`` raised with the release, so that Q samples
+it, keeps the sequencer in Off.
 
 Both resets
 ~~~~~~~~~~~
 
 The two resets may be applied and released in any order and at any phase.
-The outcome is that of each reset on its own domain.
+The outcome is that of each reset on its own domain. At power-up
+``pm_off_ack`` and the state of tiles 4 to 7 are undefined until P+2, so
+tiles 4 to 7 are loaded only once ``pm_off_ack`` has fallen.
 
 Power handshake
 ---------------
@@ -421,9 +540,13 @@ four isolated. While the switched tiles are isolated, a lookup's result
 depends on filters 0 to 63 alone.
 
 Writes to tiles 4 to 7 are dropped while they are held in reset. That is the
-case whenever ``pm_off_ack`` has been high for 8 ``clk_pm`` cycles, and never
-from the first ``clk_core`` edge after ``pm_off_ack`` is seen low at the end
-of a power-up. Writes in between may land or not.
+case once ``pm_off_ack`` has been high for 8 ``clk_pm`` cycles of a
+power-down, for as long as the sequencer stays in Off, and never from the
+first ``clk_core`` edge after ``pm_off_ack`` is seen low at the end of a
+power-up. During a power-up ``pm_off_ack`` stays high while the switched
+reset is already released (about two ``clk_pm`` cycles after the sequence
+leaves Off, or after ``rst_pm_n`` ends), so writes between the start of a
+power-up and that edge may land or not.
 
 Memory test
 -----------

@@ -7,7 +7,7 @@ BENCH_SEED ?= 1
 
 # Runs that start the design from a random state, as the sign-off does with
 # the Verilator plusargs of these runs
-BENCH_RANDOM_START := both_resets
+BENCH_RANDOM_START := both_resets reset_access handshake_cycles
 
 # Sources and runs as design.json lists them for the sign-off
 BENCH_JSON = python3 -c 'import json, sys; print(" ".join(eval(sys.argv[1], {}, json.load(open("design.json")))))'

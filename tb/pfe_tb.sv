@@ -8,6 +8,7 @@ module pfe_tb;
 
   localparam int LATENCY = 12;
   localparam int OPEN_AFTER_RESET = 7;
+  localparam int BIST_AFTER_RESET = 2;
   localparam int MARCH_MIN = 1293;
   localparam int MARCH_MAX = 1300;
   localparam int ACK_BOUND = 16;
@@ -15,6 +16,9 @@ module pfe_tb;
   localparam int RESET_EDGES = 4;
   localparam int GRACE = 4;
   localparam int PM_RESET_EDGES = 2;
+  localparam int KEPT_BEFORE_RESET = 8;
+  localparam int HELD_FROM = 3;
+  localparam int HELD_UNTIL = 2;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // Clocks
@@ -119,6 +123,12 @@ module pfe_tb;
   expected_t pending[$];
   write_t recent_writes[$];
   bit [511:0] uncertain_writes[$];
+  int uncertain_span = LATENCY;
+  int landed_by = KEPT_BEFORE_RESET;
+  int held_from = HELD_FROM;
+  int held_until = HELD_UNTIL;
+  int ack_bound = ACK_BOUND;
+  int request_after = 1;
   bit [31:0] lost_tags[$];
   bit isolated_seen[int];
   bit winners[int];
@@ -129,6 +139,7 @@ module pfe_tb;
   longint reset_edge = 0;
   longint release_edge = 0;
   longint open_edge = NEVER;
+  longint bist_open_edge = NEVER;
   longint quiet_from = 0;
   bit judging = 1'b0;
 
@@ -137,6 +148,7 @@ module pfe_tb;
   int ack_high_cycles = 0;
   int off_cycles = 0;
   bit ack_fell = 1'b0;
+  longint ack_edge = 0;
   logic ack_at_edge = 1'b0;
 
   bit bist_active = 1'b0;
@@ -153,8 +165,11 @@ module pfe_tb;
   bit march_faulty = 1'b0;
 
   longint pm_edge_n = 0;
+  real last_pm_rise = 0.0;
   bit pm_reset_sampled = 1'b0;
   longint pm_reset_edge = 0;
+  longint pm_release_edge = 0;
+  bit switched_held = 1'b0;
   bit pm_reset_from_on = 1'b0;
   bit pm_reset_watch = 1'b0;
   longint live_edge = 0;
@@ -219,7 +234,7 @@ module pfe_tb;
     end
     pending = kept;
     foreach (recent_writes[i])
-      if (recent_writes[i].accepted >= edge_n - LATENCY && is_kept_word(recent_writes[i].packet))
+      if (recent_writes[i].accepted >= edge_n - uncertain_span && is_kept_word(recent_writes[i].packet))
         uncertain_writes.push_back(recent_writes[i].packet);
     model.reset_core();
     if (bist_active)
@@ -256,9 +271,9 @@ module pfe_tb;
   function automatic void accept_write();
     bit switched_tile;
     switched_tile = key_data[79:76] == TARGET_TILE && key_data[74:72] >= FIRST_SWITCHED_TILE;
-    if (switched_tile && switched == SWITCHED_CHANGING)
+    if (switched_tile && switched == SWITCHED_CHANGING && !switched_held)
       fail("bench: a switched tile was written while its state is undefined");
-    void'(model.write(key_data, switched == SWITCHED_LIVE));
+    void'(model.write(key_data, switched == SWITCHED_LIVE && !switched_held));
     recent_writes.push_back('{edge_n, key_data});
     if (recent_writes.size() > 16)
       void'(recent_writes.pop_front());
@@ -275,14 +290,18 @@ module pfe_tb;
         core_reset_begins();
       end
       open_edge = NEVER;
+      bist_open_edge = NEVER;
     end else if (core_reset_sampled) begin
       core_reset_sampled = 1'b0;
       release_edge = edge_n;
       open_edge = edge_n + OPEN_AFTER_RESET;
+      bist_open_edge = edge_n + BIST_AFTER_RESET;
     end
 
     if (pm_off_ack === 1'b0 && ack_at_edge === 1'b1)
       ack_fell = 1'b1;
+    if (pm_off_ack !== ack_at_edge)
+      ack_edge = edge_n;
     ack_at_edge = pm_off_ack;
     if (switched != SWITCHED_LIVE && ack_fell && pm_off_ack === 1'b0 && !off_condition()) begin
       note("switched tiles on");
@@ -298,7 +317,8 @@ module pfe_tb;
       bist_closed = 1'b0;
       bist_active = 1'b0;
     end
-    if (bist_run && !bist_active && edge_n >= open_edge) begin
+    // The memory test leaves reset five edges before the key port opens
+    if (bist_run && !bist_active && edge_n >= bist_open_edge) begin
       bist_active = 1'b1;
       bist_closed = 1'b1;
       bist_done_seen = 1'b0;
@@ -487,6 +507,7 @@ module pfe_tb;
 
   always @(posedge clk_pm) begin
     pm_offset = ($realtime - last_core_rise) / period_ns;
+    last_pm_rise = $realtime;
     pm_edge_n++;
     if (!rst_pm_n) begin
       if (!pm_reset_sampled) begin
@@ -496,8 +517,14 @@ module pfe_tb;
         pm_reset_from_on = 1'b0;
       end
     end else begin
+      if (pm_reset_sampled)
+        pm_release_edge = pm_edge_n;
       pm_reset_sampled = 1'b0;
     end
+
+    // Writes to tiles 4 to 7 are dropped from P+3 to Q+2 of a clk_pm reset
+    switched_held = pm_edge_n >= pm_reset_edge + held_from
+                    && (pm_reset_sampled || pm_edge_n < pm_release_edge + held_until);
   end
 
   // Lookups from 12 edges back on may see the switched tiles either way
@@ -763,6 +790,14 @@ module pfe_tb;
   task automatic start_up();
     int pm_cycles = 5 + $urandom_range(3);
     int core_edges = 4 + $urandom_range(80);
+    // Resets at their minimum length from the random start: both in
+    // both_resets, the core reset in reset_access and the clk_pm reset in
+    // handshake_cycles. rst_core_n is low from time 0, so the pulse below
+    // spans one edge more than it counts.
+    if (test_name == "both_resets" || test_name == "reset_access")
+      core_edges = RESET_EDGES - 1;
+    if (test_name == "both_resets" || test_name == "handshake_cycles")
+      pm_cycles = RESET_EDGES;
     scan_in = {4'($urandom), $urandom};
     fork
       begin
@@ -1612,6 +1647,341 @@ module pfe_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Resets: what a core reset keeps, what each reset refuses, and an access
+  // in the first cycle after each one ends
+
+  // A word written at F-landed_by, writes that may be lost up to F+1, and
+  // writes that must be refused from F+2 until the port opens at R+7. Kind 0
+  // writes an action entry, 1 a comparator of tile 5 and 2 a term mask of
+  // tile 7, the last tiles of their rows.
+  int refused_filters[$] = '{4, 10, 20, 30, 40, 52, 70, 100};
+
+  task automatic kept_write_case(int kind);
+    longint since = reset_edge;
+    longint written;
+    int filter = 13 + 23 * kind;
+    int tile = (kind == 1) ? 5 : 7;
+    int i = 3 + 4 * kind;
+    comparator_t moved = index_comparator(5, i);
+    bit [511:0] moved_key = index_key('{80 + i});
+    moved.lo = moved.lo ^ 16'h2000;
+    for (int r = 0; r < 4; r++)
+      moved_key[16*(20 + r) +: 16] = moved.lo;
+
+    case (kind)
+      0: configure(action_write(filter, random_action()));
+      1: configure(tile_write(tile, ADDR_COMPARATOR + 8'(i), comparator_word(moved)));
+      default: configure(tile_write(tile, ADDR_TRUE_MASK + 8'(i), 64'd1 << (i + 1)));
+    endcase
+    written = driven_edge;
+    for (int n = 1; n < landed_by; n++)
+      if (n % 2)
+        configure(action_write((filter + 2 * n) % ENTRIES, random_action()));
+      else
+        traffic(1);
+    core_reset_pulse(phase_ns(kind * 3 % 10, 10), phase_ns(kind * 7 % 10, 10));
+
+    // A default action and OR masks that would show if they landed
+    while (core_reset_sampled || reset_edge == since || next_edge() < release_edge + OPEN_AFTER_RESET) begin
+      int refused = refused_filters[$urandom_range(refused_filters.size() - 1)];
+      if (next_edge() % 2)
+        configure(default_write(random_action()));
+      else
+        configure(tile_write(refused / FILTERS, ADDR_OR_MASK + 8'(refused % FILTERS),
+                             64'(index_or_mask(refused % FILTERS))));
+    end
+    if (reset_edge != written + landed_by)
+      fail($sformatf("bench: the core reset was first sampled at edge %0d, not at %0d", reset_edge, written + landed_by));
+    foreach (refused_filters[f])
+      lookup(index_key('{refused_filters[f]}));
+
+    resend_uncertain();
+    reload_or_masks();
+    case (kind)
+      0: lookup(index_key('{filter}));
+      1: begin
+        lookup(moved_key);
+        lookup(index_key('{80 + i}));
+        configure(tile_write(tile, ADDR_COMPARATOR + 8'(i), comparator_word(index_comparator(5, i))));
+      end
+      default: begin
+        for (int f = FILTERS * tile; f < FILTERS * (tile + 1); f++)
+          lookup(index_key('{f}));
+        configure(tile_write(tile, ADDR_TRUE_MASK + 8'(i), 64'd1 << i));
+      end
+    endcase
+    for (int f = 0; f < ENTRIES; f += 3)
+      lookup(index_key('{f}));
+  endtask
+
+  task automatic reload_pool();
+    reload_filter(5);
+    reload_filter(40);
+    if (switched == SWITCHED_LIVE)
+      reload_switched();
+  endtask
+
+  // pm_off_req changes in the first clk_core cycle after edge R
+  task automatic request_after_core_reset(bit down);
+    longint since = reset_edge;
+    core_reset_pulse(phase_ns(down ? 3 : 8, 10), phase_ns(down ? 6 : 1, 10));
+    await_release(since);
+    if (down) begin
+      enter_transition();
+      pm_off_req = 1'b1;
+      expect_ack(1'b1, ack_bound, "pm_off_req rising in the first cycle after the core reset");
+      await_ack(1'b1);
+      await_off();
+    end else begin
+      pm_off_req = 1'b0;
+      expect_ack(1'b0, ack_bound, "pm_off_req falling in the first cycle after the core reset");
+      await_live();
+    end
+    resend_uncertain();
+    reload_pool();
+    traffic(20);
+  endtask
+
+  // bist_run held through a core reset starts a March at R+2
+  task automatic march_after_core_reset();
+    longint since = reset_edge;
+    int cycles = 0;
+    core_reset_pulse(phase_ns(2, 10), phase_ns(8, 10));
+    while (reset_edge == since)
+      traffic(1);
+    bist_request = 1'b1;
+    await_release(since);
+    while (!bist_done_seen && cycles < MARCH_MAX + 40) begin
+      traffic(1);
+      cycles++;
+    end
+    bist_request = 1'b0;
+    while (bist_closed && cycles < MARCH_MAX + 80) begin
+      traffic(1);
+      cycles++;
+    end
+    if (bist_closed)
+      fail("the key port did not reopen after the March");
+    reload_pool();
+    traffic(20);
+  endtask
+
+  // rst_pm_n low over `edges` clk_pm edges and released at a falling edge of
+  // clk_core. The packet driven then meets the first clk_core edge after the
+  // release, and write_now or lookup_now can replace it.
+  int strays = 0;
+
+  task automatic pm_reset_held(int edges, int access = -1);
+    pm_reset_from_on = switched == SWITCHED_LIVE && !off_condition();
+    enter_transition();
+    traffic(1);
+    #(0.001 * $urandom_range(350)) rst_pm_n = 1'b0;
+    while (!(pm_reset_sampled && pm_edge_n >= pm_reset_edge + edges - 1)) begin
+      traffic(1);
+      if (access == 2 && pm_reset_sampled && after_pm_edge(pm_reset_edge + held_from)) begin
+        write_now(stray_write(strays));
+        strays++;
+      end
+      if (access == 4 && pm_reset_sampled)
+        pm_off_req = pm_edge_n == pm_reset_edge + 1;
+    end
+    rst_pm_n = 1'b1;
+  endtask
+
+  // The next clk_core edge comes after clk_pm edge `edge_number`
+  function automatic bit after_pm_edge(longint edge_number);
+    real next_core = last_core_rise + period_ns;
+    real pm_at = last_pm_rise + 2.0 * pm_half_ns * real'(edge_number - pm_edge_n);
+    return next_core > pm_at + 0.01;
+  endfunction
+
+  // Tile 5's comparator words in tile 4 would break filters 68, 73 and 78
+  function automatic bit [511:0] stray_write(int n);
+    int k = 4 + 5 * (n % 3);
+    return tile_write(4, ADDR_COMPARATOR + 8'(k), comparator_word(index_comparator(5, k)));
+  endfunction
+
+  task automatic await_pm_release();
+    while (pm_reset_sampled || pm_release_edge < pm_reset_edge)
+      traffic(1);
+  endtask
+
+  // Access 0 is a lookup and 1 a write to tile 2 in the first clk_core cycle
+  // after the release. 2 writes tile 4 at every clk_core edge from P+3 to
+  // Q+2, where every such write is dropped. 3 raises pm_off_req with the
+  // release, 4 pulses it inside the reset, and 5 drops and 6 raises it in the
+  // first clk_pm cycle after edge Q.
+  task automatic pm_reset_access(int access);
+    strays = 0;
+    if (access == 5) begin
+      enter_transition();
+      pm_off_req = 1'b1;
+    end
+    pm_reset_held(RESET_EDGES, access);
+    case (access)
+      0: lookup_now(index_key('{40, 70}));
+      1: write_now(tile_write(2, ADDR_OR_MASK + 8'd8, 64'd0));
+      2: begin
+        write_now(stray_write(strays));
+        strays++;
+      end
+      3: pm_off_req = 1'b1;
+      default: ;
+    endcase
+    if (access >= 5 && request_after == 0)
+      pm_off_req = access == 6;
+    if (access != 3 && access != 5)
+      expect_ack(1'b0, ack_bound, "the end of rst_pm_n");
+
+    if (access == 1) begin
+      lookup(index_key('{40}));
+      lookup(index_key('{40, 100}));
+      reload_filter(40);
+    end
+    if (access == 2) begin
+      forever begin
+        traffic(1);
+        if (pm_release_edge >= pm_reset_edge && after_pm_edge(pm_release_edge + held_until))
+          break;
+        write_now(stray_write(strays));
+        strays++;
+      end
+      if (strays < 24)
+        fail($sformatf("bench: only %0d writes to tile 4 while it is held in reset", strays));
+    end
+    if (access >= 5 && request_after > 0) begin
+      await_pm_release();
+      while (pm_edge_n < pm_release_edge + request_after - 1)
+        traffic(1);
+      pm_off_req = access == 6;
+      if (access == 5)
+        expect_ack(1'b0, ack_bound, "pm_off_req falling in the first clk_pm cycle after rst_pm_n");
+    end
+
+    case (access)
+      3: begin
+        await_off();
+        repeat (20 * 12)
+          traffic(1);
+        power_up(1'b1);
+      end
+      6: begin
+        await_ack(1'b0);
+        expect_ack(1'b1, ack_bound, "a pm_off_req first sampled after the end of rst_pm_n");
+        await_ack(1'b1);
+        await_off();
+        power_up(1'b1);
+      end
+      default: await_live();
+    endcase
+    reload_switched();
+    for (int f = 68; f <= 78; f += 5) begin
+      reload_filter(f);
+      lookup(index_key('{f}));
+    end
+    traffic(20);
+  endtask
+
+  task automatic test_reset_access();
+    load_index_set();
+    switched_pool();
+    uncertain_span = landed_by - 1;
+    traffic(30);
+
+    // Core reset
+    for (int kind = 0; kind < 3; kind++)
+      kept_write_case(kind);
+    request_after_core_reset(1'b1);
+    request_after_core_reset(1'b0);
+    march_after_core_reset();
+    for (int variant = 0; variant < 4; variant++)
+      core_reset_case(variant, 1);
+
+    // Power sequencer reset
+    switched_pool();
+    for (int access = 0; access <= 6; access++)
+      pm_reset_access(access);
+    for (int edges = 1; edges < RESET_EDGES; edges++) begin
+      pm_reset_held(edges);
+      lookup_now(index_key('{5}));
+      expect_ack(1'b0, ack_bound, "the end of a short rst_pm_n");
+      await_live();
+      reload_switched();
+      traffic(20);
+    end
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset in each clk_core cycle of a power-down and of a power-up.
+  // pm_off_ack answers 9 clk_pm cycles after the request, or 10 when a core
+  // reset holds a power-up, so the sweep covers ten.
+  localparam int HANDSHAKE_CYCLES = 10 * 12;
+
+  // The ack bound of a power-up restarts at the end of a core reset
+  task automatic expect_ack_from_reset(bit level, string what);
+    fork
+      begin
+        int cycles = 0;
+        while (pm_off_ack !== level && cycles <= ack_bound) begin
+          @(posedge clk_pm);
+          #0.001;
+          if (core_reset_sampled || !rst_core_n)
+            cycles = 0;
+          else
+            cycles++;
+        end
+        if (pm_off_ack !== level)
+          fail($sformatf("pm_off_ack not %b within %0d clk_pm cycles of %s and the end of the core reset",
+                         level, ack_bound, what));
+      end
+    join_none
+  endtask
+
+  task automatic handshake_cycle(bit down, int offset);
+    longint since = reset_edge;
+    longint requested = 0;
+    enter_transition();
+    fork
+      begin
+        @(posedge clk_pm);
+        #0.2 pm_off_req = down;
+        requested = edge_n;
+        if (down)
+          expect_ack(1'b1, ack_bound, "pm_off_req rising");
+        else
+          expect_ack_from_reset(1'b0, "pm_off_req falling");
+        while (edge_n < requested + offset) begin
+          @(posedge clk_core);
+          #0.001;
+        end
+        core_reset_pulse(phase_ns((offset * 3) % 10, 10), phase_ns((offset * 7) % 10, 10));
+      end
+    join_none
+    await_release(since);
+    await_open();
+    await_ack(down);
+    if (!down)
+      await_live();
+    resend_uncertain();
+    reload_pool();
+    note($sformatf("power-%s: core reset at F = request + %0d, pm_off_ack %b at request + %0d",
+                   down ? "down" : "up", reset_edge - requested, down, ack_edge - requested));
+  endtask
+
+  task automatic test_handshake_cycles();
+    load_index_set();
+    switched_pool();
+    traffic(30);
+    for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+      handshake_cycle(1'b1, offset);
+      handshake_cycle(1'b0, offset);
+      traffic(4);
+    end
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
   initial begin
     int seed;
     int watchdog_us;
@@ -1631,11 +2001,19 @@ module pfe_tb;
       "power": watchdog_us = 6;
       "bist": watchdog_us = 36;
       "handshake_reset": watchdog_us = 25;
+      "reset_access": watchdog_us = 12;
+      "handshake_cycles": watchdog_us = 40;
       "planes": watchdog_us = 12;
       "comparators": watchdog_us = 16;
       default: ;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    // Bounds of the reset runs, which a plusarg can set wrong to see a check fail
+    void'($value$plusargs("landed_by=%d", landed_by));
+    void'($value$plusargs("held_from=%d", held_from));
+    void'($value$plusargs("held_until=%d", held_until));
+    void'($value$plusargs("ack_bound=%d", ack_bound));
+    void'($value$plusargs("request_after=%d", request_after));
     if (watchdog_us == 0) begin
       $error("unknown test %s", test_name);
       $display("BENCH FAIL");
@@ -1661,6 +2039,8 @@ module pfe_tb;
       "bist": test_bist();
       "planes": test_planes();
       "comparators": test_comparators();
+      "reset_access": test_reset_access();
+      "handshake_cycles": test_handshake_cycles();
       default: test_handshake_reset();
     endcase
     drain();
