@@ -79,3 +79,59 @@ plate). A first build of that plate at the floorplan changed the placement,
 and global route then missed setup by 43.4 ps on the priority encoder's path
 to the SRAM's ``ce_in``, so it was not taken. The figures recorded in
 ``runs/signoff.csv`` come from this run.
+
+Third whole run, on the grid-step ground
+----------------------------------------
+
+The top was rebuilt with the ``VSS`` strap and bars drawn in the grid step
+and the test-net slew repair held to the test nets (*Top ground at the SRAM
+and input hold*, section The ground drawn in the grid step). We ran
+``signoff run signoff/eumelanin_pfe.toml -j 8 --record`` on the routed tile
+of 20:20 and the top of 05:11 (commit ``6175b36``), with no pending list,
+from 05:17 to 06:01. It passed::
+
+    PASS  drc          3 of 3 items passed, 1510 s
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eumelanin_pfe: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The bench files were being extended while this run read them (two reset
+runs joined in commit ``cc60f24``), so its bench, gate-level and mutant
+groups ran on a bench between the two versions. The clean-checkout run of
+``make signoff`` repeats all of them on the final bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (top of 02:17)
+     - Third run (top of 05:11)
+   * - Setup, SS / hold, FF (``func``)
+     - +24.7 ps / +12.4 ps
+     - +22.7 ps / +12.3 ps
+   * - Drop, ``VDD`` / ``VDD_SW`` / ``VSS``
+     - 1.26% / 0.85% / 1.82%
+     - 1.17% / 0.85% / 1.73%
+   * - Power on the workload at SS, tiles included
+     - 68.8 mW
+     - 68.6 mW
+   * - Top cells, routed; utilization
+     - 13,716
+     - 12,657; 68.2%
+   * - Clock latency / skew at the registers (SS)
+     - not recorded
+     - 464.3 ps / 48.8 ps
+   * - Mutants caught, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20 (survivors 23, 95, 104)
+   * - DRC
+     - ``M9.W.5``, one marker
+     - no marker
+   * - Verdict
+     - ``SIGNOFF FAIL`` (drc)
+     - ``SIGNOFF PASS``
+
+The figures in ``runs/signoff.csv`` for ``eumelanin_pfe`` come from this
+run.

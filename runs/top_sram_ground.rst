@@ -166,3 +166,73 @@ at the place that the sign-off reported::
 Not done: a whole sign-off run on the slotted top. Function, timing
 constraints and the other groups that do not read M9 were last run whole on
 the plate (*Top sign-off, whole run*).
+
+The ground drawn in the grid step
+---------------------------------
+
+The DRC marker on the slotted top was our own fault, not the command's.
+The grid is defined with ``-pins M9``, so the grid generator made a block
+pin of every M9 strap, the 21 um plate included. The final DEF's ``PINS``
+section still held the plate as a ``VSS`` port shape (``-33460 -105849``
+to ``-12460 105849`` from the pin's origin, 21 um wide), since the fill
+step slotted the special wire but not the pin, and the GDS carried that pin
+shape. The box in the sign-off's DRC windows was that pin. The ``tool:`` row
+was withdrawn.
+
+The grid step now draws the SRAM's ground itself, with no M9 wider than the
+deck allows. A 3.2 um ``VSS`` strap stands over the SRAM's left end (x =
+403.7 to 406.9 um), 4 um clear of the ``VDD`` bump column, where the
+SRAM's own M8 ``VSS`` straps join it by vias. Five M9 bars, 3.6 um tall and
+5 um apart at the SRAM's height, tie it to the ``VSS`` bump column at x =
+387.5 um. They are special wires added after the grid generator, since M9
+runs upright, and the pins stay on the generator's straps. The fill step no
+longer edits the grid.
+
+The placement moved with the new grid, and global route then missed setup
+by 43.4 ps on the path from ``u_gather.gathered[37]`` through the
+encoder's hit tree to the SRAM's ``ce_in``, as in the first attempt. Going
+through the global-route stage step by step on the new placement::
+
+    after global route            ce_in slack +107.4 ps
+    after repair_design           +24.2
+    after setup and hold repair   +7.9
+    after the test-net slew repair -29.3
+    after the second global route -43.4
+
+The slew repair of ``scan_en`` and ``test_mode``, with their case analysis
+lifted and a 15% slew margin, reaches every net near its slew limit. It
+had put 97 ``load_slew`` buffers into data wires, four of them in series on
+this path. The stage now holds every net outside the two ports' buffer
+trees (15,957 nets, ``dont_touch`` for that repair only) and repairs the
+209 test nets alone. Global route then reads -11.2 ps, the ECO takes it to
++4.5 ps on the flow's estimate, and sign-off reads +22.7 ps.
+
+The run was ``make top-final`` from the grid step at 8 threads (83 s), then
+``signoff run signoff/eumelanin_pfe.toml -j 8 --only
+parasitics,slack,electrical,ir,grid --out build/signoff/top_grid_a``, all
+five passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slotted after routing (layout of 04:07)
+     - Drawn in the grid step (layout of 05:11)
+   * - ``VSS`` drop, worst
+     - 1.82%
+     - 1.73%, at the clock root (left edge)
+   * - ``VSS`` at the SRAM's pins
+     - 9.0 mV (1.42%)
+     - 8.7 mV (1.38%)
+   * - ``VDD`` and ``VDD_SW`` drop, worst
+     - 1.26%, 0.85%
+     - 1.17%, 0.85%
+   * - Setup at SS / hold at FF, sign-off
+     - +24.1 ps / +12.4 ps
+     - +22.7 ps / +12.3 ps
+   * - Encoder to ``ce_in``, global route
+     - not recorded
+     - -43.4 ps before the fix, met after
+   * - Top cells, routed
+     - 13,716 (hold 3,887)
+     - 12,657 (hold 2,438)
