@@ -47,9 +47,9 @@ signoff: gds
 # Function sign-off of both levels, mutants included
 .PHONY: function
 function:
-	signoff run signoff/pfe_tile.toml -j $(THREADS) --only lock,design,bench,goals,coverage,mutants \
+	signoff run signoff/pfe_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function_pfe_tile
-	signoff run signoff/eumelanin_pfe.toml -j $(THREADS) --only lock,design,bench,goals,coverage,mutants \
+	signoff run signoff/eumelanin_pfe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function_eumelanin_pfe
 
 # Every check of a landing, as CI runs it

@@ -35,9 +35,10 @@ step() {
 }
 
 # Function of both levels, mutants included, in the background. The
-# mutant runs are the longest steps (about 40 minutes for the top), so they
-# start first and the layout steps run beside them.
-FUNCTION_CHECKS=lock,design,bench,goals,coverage,mutants
+# mutant runs are the longest steps (about 20 minutes for the top), so they
+# start first and the layout steps run beside them. The goals wait for the
+# whole sign-off, since the outline's goal needs a routed die.
+FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 start_function=$SECONDS
 signoff run signoff/pfe_tile.toml -j 4 --only $FUNCTION_CHECKS --out build/signoff/check_pfe_tile \
   > "$LOGS/function_pfe_tile.log" 2>&1 &
