@@ -178,3 +178,35 @@ The repair steps now pad the minimum delay of the ``clk_core`` inputs by
 
 ``make -j2 -k checks`` on the slotted top (commit ``963e425`` flow, top of
 04:08) gave the same figures in every mode, as the netlist is the same.
+
+Shift mode times every endpoint
+-------------------------------
+
+The shift sessions above passed while timing almost nothing. ``scan_en``
+and ``test_mode`` are held at 1 in shift, and the timer passes no clock edge
+through an ICG whose SE is held at 1, so every register behind a clock gate
+was unclocked: ``check_setup`` found 105,281 unconstrained endpoints in
+shift at FF, the result ports included. The func modes had none.
+
+The script now sets a case value of 0 on the SE pins of the 1,737 clock
+gates in shift. That clashes with the port's value, and the timer then
+drops the constant on the whole ``scan_en`` net, so shift times the scan
+paths and, beyond them, the functional paths at the shift clocks. Every
+session now fails when any endpoint is left untimed. With the old shift
+handling it fails::
+
+    unconstrained endpoints: 105281
+    FAIL shift FF: setup WNS 2300.2 ps TNS 0.0 ps, hold WNS 12.2 ps TNS 0.0 ps, 105281 endpoints untimed
+
+On the top of 05:11 and the tile of 20:20 (``make -j6 check-timing``),
+every session has no untimed endpoint and passes::
+
+    pass func SS: setup WNS 15.3 ps TNS 0.0 ps, hold WNS 33.1 ps TNS 0.0 ps
+    pass func FF: setup WNS 203.3 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+    pass func_swoff SS: setup WNS 15.3 ps TNS 0.0 ps, hold WNS 33.1 ps TNS 0.0 ps
+    pass func_swoff FF: setup WNS 203.3 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+    pass shift SS: setup WNS 1913.7 ps TNS 0.0 ps, hold WNS 33.1 ps TNS 0.0 ps
+    pass shift FF: setup WNS 2187.8 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+
+The shift hold figures are now those of the functional paths inside the
+tiles, which shift times too.

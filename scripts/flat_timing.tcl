@@ -41,6 +41,23 @@ if {$::env(TREE_BUILT)} {
 }
 puts "clocks: [expr {$::env(TREE_BUILT) ? {propagated} : {ideal, no tree yet}}]"
 
+# Clock gates in shift
+# The timer passes no clock edge through an ICG whose SE is held at 1, which
+# left every gated register untimed in shift. A case value of 0 on the gates'
+# SE pins clashes with the port's, and the timer then drops the constant on
+# that net: the shift sessions time the scan paths and, beyond them, the
+# functional paths at the shift clocks.
+if {$mode eq "shift"} {
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+  puts "clock gates opened for shift: [llength $clock_gates]"
+}
+
+# Every endpoint timed
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set untimed [regexp -all -line {^\s+\S+$} $unconstrained]
+puts "unconstrained endpoints: $untimed"
+
 # Results
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
@@ -52,6 +69,10 @@ set hold_tns [sta::total_negative_slack_cmd min]
 set line [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode $corner \
   [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] \
   [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
+if {$untimed > 0} {
+  puts "FAIL $line, $untimed endpoints untimed"
+  exit 1
+}
 if {$setup_wns < 0 || $hold_wns < 0} {
   puts "FAIL $line"
   exit 1
