@@ -1,5 +1,6 @@
 # Post-layout checks of both levels: scan shift, flat timing, clock tree,
-# SLVT share, isolation and reset from an unknown state
+# SLVT share, isolation and reset from an unknown state, power intent on the
+# routed top and static drop over both levels
 
 CHECKS ?= $(BUILD)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -24,13 +25,14 @@ CHECK_TOP_SPEF ?=
 endif
 CHECK_TILE_DEF ?= $(TILE_PLACED).def
 CHECK_TOP_DEF ?= $(TOP)/3_3_place.def
+CHECK_TOP_ROUTED_DEF ?= $(TOP_FINAL)/eumelanin_pfe.def
 CHECK_SDC_DIR ?= constraints/eumelanin_pfe
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-timing check-tree check-slvt check-iso check-reset
-.PHONY: check-metal-width
+.PHONY: check-power-intent check-ir-budget
 .PHONY: check-parasitics
 
-checks: check-scan check-timing check-tree check-slvt check-iso check-reset check-metal-width
+checks: check-scan check-timing check-tree check-slvt check-iso check-reset check-power-intent check-ir-budget
 
 # A simulation passes when it exits 0 and its log ends in the given line.
 # A non-zero exit is appended to the log, so it can never end in that line.
@@ -127,21 +129,25 @@ check-timing: $(addprefix check-timing-,$(TIMING_RUNS))
 	  || { echo "flat timing: FAILED, see $(TIMING)"; exit 1; }
 	@echo "flat timing: passed"
 
-# Clock tree of clk_core over both levels
-check-tree: check-parasitics
+# Clock tree of clk_core over both levels, one corner a session
+TREE_CORNERS := SS FF
+
+.PHONY: $(addprefix check-tree-,$(TREE_CORNERS))
+
+$(addprefix check-tree-,$(TREE_CORNERS)): check-tree-%: check-parasitics
 	@mkdir -p $(CHECKS)/tree
-	@$(call sta_env,SS) $(STA) scripts/clock_tree.tcl > $(CHECKS)/tree/tree.log 2>&1 || true
-	@grep -E '^(parasitics|clock tree cells|registers|shortest|longest|pass|FAIL)' $(CHECKS)/tree/tree.log || true
-	@tail -n 1 $(CHECKS)/tree/tree.log | grep -q '^pass ' || { echo "clock tree: FAILED, see $(CHECKS)/tree/tree.log"; exit 1; }
+	@$(call sta_env,$*) CORNER=$* $(STA) scripts/clock_tree.tcl > $(CHECKS)/tree/$*.log 2>&1 || true
+
+check-tree: $(addprefix check-tree-,$(TREE_CORNERS))
+	@grep -h -E '^(parasitics|clock tree cells|registers|shortest|longest|pass|FAIL)' \
+	  $(foreach corner,$(TREE_CORNERS),$(CHECKS)/tree/$(corner).log) || true
+	@for corner in $(TREE_CORNERS); do tail -n 1 $(CHECKS)/tree/$$corner.log | grep -q '^pass ' \
+	  || { echo "clock tree at $$corner: FAILED, see $(CHECKS)/tree/$$corner.log"; exit 1; }; done
 	@echo "clock tree: passed"
 
 # SLVT share of each level
 check-slvt:
 	python3 scripts/vt_share.py pfe_tile=$(CHECK_TILE_NETLIST) eumelanin_pfe=$(CHECK_TOP_NETLIST)
-
-# Widest M9 of the top's GDS, merged over the whole die
-check-metal-width: $(TOP_FINAL)/eumelanin_pfe.gds
-	$(PYTHON_EXE) scripts/metal_width.py $< --layer 90/0 --name M9 --max-width 4.0
 
 # Isolation of tiles 4 to 7, and reset from an unknown state, on the top
 # netlist with the tile netlists inside
@@ -156,3 +162,40 @@ check-iso check-reset: check-%:
 	$(SIM) $(SIM_GATES) $(ISO)/$*_flops.sv $(ISO)/$*_cells.v $(ISO_SOURCES) $(SIM_TOP) iso_tb $(SIM_SEED) $(CHECK_SEED) \
 	  +test=$(if $(filter iso,$*),isolation,reset) > $(ISO)/$*.log 2>&1 || echo "simulator exit $$?" >> $(ISO)/$*.log
 	$(call log_ends_in,$(ISO)/$*.log,$(if $(filter iso,$*),isolation,reset): PASS,four-state $(if $(filter iso,$*),isolation,reset))
+
+# Loads of the switched tiles' outputs on the routed top, after hold repair.
+# make check-floorplan runs the same rule on the placed top.
+check-power-intent:
+	@mkdir -p $(CHECKS)/power_intent
+	@ONLY=power_intent LEVEL=eumelanin_pfe DEF=$(CHECK_TOP_ROUTED_DEF) TILE_LEF=$(TOP_TILE_LEF) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(CHECKS)/power_intent/top.log 2>&1 \
+	  || echo "openroad exit $$?" >> $(CHECKS)/power_intent/top.log
+	@grep -E '^(pass|FAIL) ' $(CHECKS)/power_intent/top.log || true
+	$(call log_ends_in,$(CHECKS)/power_intent/top.log,eumelanin_pfe: every power intent target met,power intent on $(CHECK_TOP_ROUTED_DEF))
+
+# Static drop of each rail, the top's and the tile's added, from the runs of
+# make signoff. These are the sign-off's own default folders, which do not
+# follow BUILD.
+CHECK_TOP_SIGNOFF ?= build/signoff/eumelanin_pfe
+CHECK_TILE_SIGNOFF ?= build/signoff/pfe_tile
+
+check-ir-budget:
+	python3 scripts/ir_budget.py $(CHECK_TOP_SIGNOFF) $(CHECK_TILE_SIGNOFF)
+
+# Hold cells of the routed top by the path they sit on, and the flat hold
+# slack of the clk_core inputs at FF, which the layout's input pad serves.
+# A report for the layout's owners, not one of the checks.
+HOLD := $(CHECKS)/hold
+INPUT_HOLD_RUNS := func.FF shift.FF
+
+.PHONY: hold-cells $(addprefix input-hold-,$(INPUT_HOLD_RUNS))
+
+$(addprefix input-hold-,$(INPUT_HOLD_RUNS)): input-hold-%: check-parasitics
+	@mkdir -p $(HOLD)
+	@$(call sta_env,$(subst .,,$(suffix $*))) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
+	  $(STA) scripts/input_hold.tcl > $(HOLD)/$*.log 2>&1 || true
+
+hold-cells: $(addprefix input-hold-,$(INPUT_HOLD_RUNS))
+	python3 scripts/hold_cells.py --models $(CELL_MODELS) --macro-lef $(TOP_TILE_LEF) --macro-lef $(PLATFORM_LEF) \
+	  --list $(HOLD)/hold_cells.tsv $(CHECK_TOP_NETLIST)
+	@grep -h -E '^(func|shift) ' $(foreach run,$(INPUT_HOLD_RUNS),$(HOLD)/$(run).log)

@@ -177,7 +177,8 @@ section still held the plate as a ``VSS`` port shape (``-33460 -105849``
 to ``-12460 105849`` from the pin's origin, 21 um wide), since the fill
 step slotted the special wire but not the pin, and the GDS carried that pin
 shape. The box in the sign-off's DRC windows was that pin. The ``tool:`` row
-was withdrawn.
+was withdrawn, and ``make check-metal-width``, which stood in for the rule,
+was taken out with it.
 
 The grid step now draws the SRAM's ground itself, with no M9 wider than the
 deck allows. A 3.2 um ``VSS`` strap stands over the SRAM's left end (x =

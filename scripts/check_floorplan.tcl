@@ -209,6 +209,89 @@ proc check_chains {chain_bits expected_clocks} {
   judge [expr {[dict size $on_chain] == $flops}] "[dict size $on_chain] of $flops scan flops on the chains"
 }
 
+# Tiles of the switched domain PD_SW, from the power intent
+proc switched_tiles {} {
+  set upf [read [open upf/eumelanin_pfe.upf]]
+  set switched {}
+  regexp {create_power_domain\s+PD_SW\s+-elements\s+\{([^\}]*)\}} $upf -> switched
+  judge [expr {[llength $switched] == 4}] "PD_SW holds [llength $switched] tiles: $switched"
+  return $switched
+}
+
+# Loads of the switched tiles' outputs: a clamp's A pin or a switched tile's
+# input. Any other load would be an always-on cell driven from VDD_SW, which
+# the board can turn off.
+proc check_switched_outputs {switched} {
+  set block [ord::get_db_block]
+  set clamp_pattern {u_align.g_clamp*u_clamp}
+  set checked 0
+  set clamp_nets 0
+  set chain_nets 0
+  set unloaded 0
+  set stray {}
+  foreach name $switched {
+    set tile [$block findInst $name]
+    foreach iterm [$tile getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      incr checked
+      set driver "$name/[[$iterm getMTerm] getName]"
+      set clamp_loads {}
+      set tile_loads 0
+      set others {}
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        set pin "[string map {\\ {}} [$inst getName]]/[[$load getMTerm] getName]"
+        if {$pin eq $driver} continue
+        if {[string match $clamp_pattern [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]
+            && [[$load getMTerm] getName] eq "A"} {
+          lappend clamp_loads $pin
+        } elseif {[$inst getName] in $switched && [$load isInputSignal]} {
+          incr tile_loads
+        } else {
+          lappend others $pin
+        }
+      }
+      foreach port [[$iterm getNet] getBTerms] {
+        lappend others "port [$port getName]"
+      }
+      # A net between two switched tiles carries nothing else, not even a clamp
+      if {$tile_loads} {
+        set others [concat $others $clamp_loads]
+      }
+      if {[llength $others]} {
+        lappend stray "$driver to [join $others {, }]"
+      } elseif {$tile_loads} {
+        incr chain_nets
+      } elseif {[llength $clamp_loads]} {
+        incr clamp_nets
+      } else {
+        incr unloaded
+      }
+    }
+  }
+  set more [expr {[llength $stray] ? ", [llength $stray] with other loads: [lrange $stray 0 2]" : ""}]
+  judge [expr {$checked > 0 && [llength $stray] == 0}] \
+    "$checked switched tile outputs on nets: $clamp_nets into clamps, $chain_nets between switched tiles, $unloaded unloaded$more"
+
+  # Every clamp takes its A pin from a switched tile
+  set clamps 0
+  set unfed {}
+  foreach inst [$block getInsts] {
+    if {![string match $clamp_pattern [$inst getName]]} continue
+    incr clamps
+    set net [[$inst findITerm A] getNet]
+    set fed 0
+    if {$net ne "NULL"} {
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [[$candidate getInst] getName] in $switched} { set fed 1 }
+      }
+    }
+    if {!$fed} { lappend unfed [string map {\\ {}} [$inst getName]] }
+  }
+  judge [expr {$clamps > 0 && [llength $unfed] == 0}] \
+    "$clamps clamps, [expr {$clamps - [llength $unfed]}] fed at A by a switched tile[expr {[llength $unfed] ? ", not: [lrange $unfed 0 2]" : ""}]"
+}
+
 # Settings of a flow script: the value of a variable, or a command's words
 namespace eval settings {}
 proc setting {file name} {
@@ -218,7 +301,17 @@ proc setting {file name} {
 
 puts "$level: [um [[$block getDieArea] dx]] x [um [[$block getDieArea] dy]] um"
 
-if {$level eq "pfe_tile"} {
+# ONLY=power_intent runs the power intent rule alone, for the routed DEF.
+# Hold repair after placement can put cells on the switched tiles' outputs,
+# and the placement targets no longer hold there (fill counts as cells).
+set only [expr {[info exists ::env(ONLY)] ? $::env(ONLY) : ""}]
+set scope [expr {$only eq "" ? "floorplan" : [string map {_ { }} $only]}]
+
+if {$only eq "power_intent" && $level eq "eumelanin_pfe"} {
+  check_switched_outputs [switched_tiles]
+} elseif {$only ne ""} {
+  judge 0 "ONLY=$only names no rule of $level"
+} elseif {$level eq "pfe_tile"} {
   set die [$block getDieArea]
   judge [expr {[$die dx] == [$die dy]}] "the tile is square"
   check_utilization 45 62
@@ -355,8 +448,7 @@ if {$level eq "pfe_tile"} {
 
   # Supplies: switched tiles on VDD_SW, the rest and the SRAM on VDD, with
   # straps on M7, M8 and M9
-  set upf [read [open upf/eumelanin_pfe.upf]]
-  regexp {create_power_domain\s+\S+\s+-elements\s+\{([^\}]*)\}} $upf -> switched
+  set switched [switched_tiles]
   foreach inst [concat [lmap tile $tiles { $block findInst [lindex $tile 0] }] [list $sram]] {
     set want [expr {[$inst getName] in $switched ? "VDD_SW" : "VDD"}]
     set net [[$inst findITerm VDD] getNet]
@@ -372,6 +464,8 @@ if {$level eq "pfe_tile"} {
     set layers [lsort -unique $layers]
     judge [expr {[lsearch $layers M7] >= 0 && [lsearch $layers M8] >= 0 && [lsearch $layers M9] >= 0}] "$name straps on $layers"
   }
+
+  check_switched_outputs $switched
 
   # Scan: three chains on clk_core and one on clk_pm, besides the tiles' own
   set core_chains [setting $settings core_chains]
@@ -397,7 +491,7 @@ if {$level eq "pfe_tile"} {
 }
 
 if {$failures} {
-  puts "$level: $failures floorplan targets missed"
+  puts "$level: $failures $scope targets missed"
   exit 1
 }
-puts "$level: every floorplan target met"
+puts "$level: every $scope target met"

@@ -1,6 +1,7 @@
 # Insertion delay of clk_core from its port to every register of both levels,
-# and the skew over them, at SS with the late derate
+# and the skew over them, at one corner a session with the late derate
 
+set corner $::env(CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set latency_limit 600.0
 set skew_limit 100.0
@@ -9,10 +10,10 @@ set skew_limit 100.0
 suppress_msg 1212
 foreach flavour {RVT LVT SLVT} {
   foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_verilog $::env(TILE_NETLIST)
@@ -62,17 +63,18 @@ puts [format "registers: %d, %d of them in the tiles" [llength $latencies] $tile
 puts [format "shortest insertion delay %.1f ps at %s" $earliest $earliest_pin]
 puts [format "longest insertion delay %.1f ps at %s" $latest $latest_pin]
 
+# The insertion limit is for the slow corner, where the delay is longest
 set faults {}
 if {[dict get $tree_cells top] == 0 || [dict get $tree_cells tile] == 0} {
   lappend faults "no clock tree"
 }
-if {$latest > $latency_limit} {
+if {$corner eq "SS" && $latest > $latency_limit} {
   lappend faults [format "insertion delay %.1f ps over %.0f ps" $latest $latency_limit]
 }
 if {$skew > $skew_limit} {
   lappend faults [format "skew %.1f ps over %.0f ps" $skew $skew_limit]
 }
-set line [format "clk_core at SS: insertion delay %.1f to %.1f ps, skew %.1f ps" $earliest $latest $skew]
+set line [format "clk_core at $corner: insertion delay %.1f to %.1f ps, skew %.1f ps" $earliest $latest $skew]
 if {[llength $faults]} {
   puts "FAIL $line: [join $faults {, }]"
   exit 1
