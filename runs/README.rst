@@ -1,127 +1,503 @@
 Runs
 ====
 
-Every run that decided something, in the order they were made, all on
-2026-12-25. ``runs/signoff.csv`` holds the figures that the sign-off
-command recorded for the tile's whole run.
+Every run that decided something has a record in this folder, and the table
+below gives its figures, roughly in the order the runs were made. A record
+whose later runs decided something again has one row for each of them, named
+by the record's section. Every row down to the top's first whole sign-off run
+(started at 21:52) is from 2026-12-25, and every row after it, from the top
+of 02:17 on, is from 2026-12-26.
+
+A figure is given only where the record states it. "not recorded" marks a
+figure that the record does not give, and "n/a" one that the run has no use
+for (a bench run has no WNS, for example). WNS and TNS are setup slack at SS
+in mode ``func``, and Hold is the worst hold slack, all in ps. Overflow is
+that of the global route. The DRC cell says whether it counts the router's
+violations or the sign-off deck's markers, and the Area cell whether it gives
+cell area or utilization.
+
+``runs/signoff.csv`` holds the figures that the sign-off command recorded
+with ``--record`` for both levels. The top's come from its third whole run
+(*Top sign-off, whole run*) and the tile's from its run on the sharper bench
+(*Tile sign-off, whole runs*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 18 40
+   :widths: 16 5 10 8 6 8 7 11 10 19
 
    * - Record
      - Level
-     - Stage
+     - Stage reached
+     - WNS (setup, ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
      - Result
-   * - *Tile size at N_CMP = 40* (``tile_size.rst``)
+   * - *Tile size at N_CMP = 40*
      - tile
-     - synthesis
-     - 15,228 cells at 32 comparators, 16,380 at 40 (later 16,654); 40 kept
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - cell area 3,863 um2, utilization 55.9%
+     - 40 kept, with 18,389 cells at first and 16,380 in the current flow
+       (15,228 at 32)
    * - *Tile placement, first run*
      - tile
      - placement
-     - setup +49.5 ps, 19,158 cells, 55.8%
+     - +49.5
+     - 0
+     - +1.9 (FF)
+     - 0
+     - n/a
+     - utilization 55.8%
+     - every endpoint constrained, derates, uncertainty and scan shift timed
    * - *Tile stage checks*
      - tile
-     - floorplan to placement
-     - each stage stops on six kinds of bad input
+     - floorplan to global placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - four kinds of fault stop a stage, each check seen to fail once
    * - *Tile placement with stage checks*
      - tile
      - placement
-     - setup +31.9 ps, 19,153 cells
+     - +31.9
+     - 0
+     - +1.8 (FF)
+     - 0
+     - n/a
+     - utilization 55.9%
+     - views, equivalence and early sign-off pass
    * - *Tile sign-off checks on the placed netlist*
      - tile
      - placement
-     - scan ports listed as inserted by the layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - equiv and rtl pass once the scan ports are listed as inserted
    * - *Tile clock tree probe*
      - tile
-     - trial tree
-     - -22.1 ps on write enables from ``tile_id``; RTL change proposed
+     - trial clock tree
+     - -22.1
+     - not recorded
+     - -21 (no hold repair)
+     - n/a
+     - n/a
+     - not recorded
+     - gate enables from ``tile_id`` fail, RTL change proposed
    * - *Tile write match at S0*
      - tile
-     - synthesis to placement
-     - setup +50.4 ps, equivalence proved
+     - placement
+     - +50.4
+     - 0
+     - +1.8 (FF)
+     - not recorded
+     - n/a
+     - utilization 55.4%
+     - every write enable starts at a flop, equivalence proved
    * - *Top synthesis*
      - top
      - synthesis
+     - +11 (estimate of the layout)
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
      - 4,256 cells with the macros, clamps and tile resets kept
    * - *Top placement*
      - top
      - placement
-     - setup +12.1 ps, channels 11.988 and 11.880 um
+     - +12.1
+     - 0
+     - +15.6 (SS, ideal clocks)
+     - not recorded
+     - n/a
+     - cell area 1,315 um2, 4.3% of the core outside the macros
+     - sideband regions only, channels 11.988 and 11.880 um
    * - *Top stage checks*
      - top
      - floorplan to placement
-     - each stage, and the floorplan check, stop on bad inputs
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - each stage and the floorplan check stop on bad inputs
    * - *Top early sign-off*
      - top
      - early sign-off
-     - PARTIAL with no failing item, netlist and placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SIGNOFF PARTIAL with no failing item, netlist and placement
    * - *Function sign-off of both levels*
      - both
      - RTL
-     - goals met, coverage 100%; with the sharper bench, survivors top 23,
-       95, 104 and tile 93
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - goals met, coverage 100%, mutants caught top 27 of 30, tile 30 of 30
    * - *Tile from placement to GDS, first pass*
      - tile
-     - tree to GDS
-     - setup +11.4 ps, hold +3.7 ps, 0 overflow, 0 DRC
+     - clock tree to GDS
+     - +11.4
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 router violations
+     - utilization 57%
+     - first routed tile, scan outputs not yet gated
+   * - *Tile sign-off, whole runs*, section First run
+     - tile
+     - sign-off
+     - +17.2
+     - not recorded
+     - +4.7 (FF)
+     - not recorded
+     - 0 router violations, 0 markers beyond stock
+     - utilization 57.4%
+     - SIGNOFF FAIL on gatesim, power, ir and record (``scan_out``)
    * - *Tile scan outputs held low in operation*
      - tile
      - scan stitch to GDS
-     - first whole run failed on ``scan_out``; gated with ``scan_en``
+     - +9.3
+     - not recorded
+     - +5.7 (FF)
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``scan_out`` gated with ``scan_en``, tree built without timing
+   * - *Tile sign-off, whole runs*, section Second run
+     - tile
+     - sign-off
+     - +21.4
+     - not recorded
+     - +6.5 (FF)
+     - not recorded
+     - 0 router violations, 0 markers beyond stock
+     - utilization 57.6%
+     - SIGNOFF PASS, drop 0.22%, again on the GDS rebuilt from the
+       floorplan
    * - *Tile route stage checks*
      - tile
      - global and detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - both stages stop on a bad input
-   * - *Tile sign-off, whole runs*
-     - tile
-     - sign-off
-     - SIGNOFF PASS, setup +21.4 ps, hold +6.5 ps, drop 0.22%; again on
-       the sharper bench
    * - *Top clock tree*
      - top
-     - clock tree
-     - H-tree from the corner port, insertion 499.6 ps, skew 56 ps
+     - routing
+     - +14.5 (after ECO)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - H-tree from the corner port, insertion 499.6 ps, skew 56.3 ps
    * - *Top routing*
      - top
      - route to GDS
-     - setup +10.9 ps in the flow's timer, 0 overflow, 0 router violations
+     - +14.2
+     - not recorded
+     - +12.3 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - no router violation since the pins and hold cells were moved
    * - *Top power grid and drop*
      - top
      - sign-off drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - ``VDD`` and ``VDD_SW`` pass, ``VSS`` 4.55% at the SRAM
    * - *Top sign-off, first pass*
      - top
      - sign-off by groups
-     - every group but function passes except the ``VSS`` drop
+     - +27.3
+     - not recorded
+     - +10.2 (FF)
+     - not recorded
+     - deck passes, 149,486 markers in stock rules not judged
+     - not recorded
+     - every group run passes but ir (``VSS`` drop)
    * - *Scan shift check*
      - both
      - placement and routing
-     - every chain shifts; fails on a cut chain
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every chain shifts, fails on a cut chain
    * - *Flat timing check*
      - both
      - placement and routing
-     - passes on the final layouts (FF hold +6.8 ps)
+     - +15.3
+     - 0
+     - -0.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - routed top of 19:23 fails FF hold on two key inputs
+   * - *Flat timing check*, section Final layouts
+     - both
+     - routing
+     - +15.3
+     - 0.0
+     - -3.2 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - fails FF hold on key inputs, miss listed
    * - *Clock tree check*
      - both
      - routing
-     - 509.0 ps, skew 64.4 ps, final layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 509.0 ps and skew 64.4 ps on the final layouts, fails on
+       the placed database
    * - *SLVT share check*
      - both
      - placement and routing
-     - tile 0%, top 0.2%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile 0%, top 0.2%, fails on a copy at 33.3%
    * - *Isolation and reset checks*
      - top
      - placement and routing
-     - no X reaches an always-on flop; outputs known after reset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no X reaches an always-on flop, outputs known after reset
    * - *Top sign-off, whole run*
      - top
-     - sign-off
-     - first run did not finish (gatesim race in the bench); second run
-       passes every group but one DRC marker (M9 width)
-   * - *Top ground at the SRAM and input hold* (``top_sram_ground.rst``)
+     - sign-off, not finished
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - no verdict, gatesim failed on ``scan_out`` (a race in the bench)
+   * - *Top ground at the SRAM and input hold*, section Results
      - top
      - floorplan to sign-off groups
-     - ``VSS`` drop 1.82%, flat FF hold +6.8 ps, 13,716 cells; plate
-       slotted after routing for the M9 width rule
+     - +24.7
+     - not recorded
+     - +12.4 (FF)
+     - not recorded
+     - 0 router violations
+     - not recorded
+     - ``VSS`` drop from 4.55% to 1.82%, flat FF hold from -3.2 to +6.8 ps
+   * - *Flat timing check*, section Final layouts with the input pad
+     - both
+     - routing
+     - +15.3
+     - 0.0
+     - +6.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - passes in every mode, on the slotted top as well
+   * - *Function sign-off of both levels*, section Sharper bench
+     - both
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants caught top 29 of 30, tile 30 of 30, control 18 and 19 of 20
+   * - *Tile sign-off, whole runs*, section Whole run on the sharper bench
+     - tile
+     - sign-off
+     - +21.4
+     - not recorded
+     - +6.5 (FF)
+     - not recorded
+     - as the second run
+     - as the second run
+     - SIGNOFF PASS, drop 0.22%, survivor 93
+   * - *Top sign-off, whole run*, section Second whole run
+     - top
+     - sign-off
+     - +24.7
+     - not recorded
+     - +12.4 (FF)
+     - not recorded
+     - 1 marker (``M9.W.5``)
+     - not recorded
+     - SIGNOFF FAIL on drc alone, ``VSS`` drop 1.82%
+   * - *Top ground at the SRAM and input hold*, section Slotting the plate
+     - top
+     - fill to sign-off groups
+     - +24.1
+     - not recorded
+     - +12.4 (FF)
+     - not recorded
+     - 1 marker (``M9.W.5``), at the same place
+     - not recorded
+     - SIGNOFF PARTIAL, open on drc
+   * - *Top ground at the SRAM and input hold*, section The ground drawn in
+       the grid step
+     - top
+     - grid step to sign-off groups
+     - +22.7
+     - not recorded
+     - +12.3 (FF)
+     - not recorded
+     - not recorded
+     - not recorded
+     - no M9 over 4 um, ``VSS`` drop 1.73%, slew repair held to the test
+       nets
+   * - *Top sign-off, whole run*, section Third whole run, on the grid-step
+       ground
+     - top
+     - sign-off
+     - +22.7
+     - not recorded
+     - +12.3 (FF)
+     - not recorded
+     - no marker
+     - utilization 68.2%
+     - SIGNOFF PASS, ``VSS`` drop 1.73%, 68.6 mW
+   * - *Timing by mode*
+     - both
+     - sign-off timing reports
+     - tile +21.4, top +22.7
+     - not recorded
+     - tile +6.5, top +12.3 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - worst paths and limits of each mode and corner
+   * - *Hand-off views of both levels*
+     - both
+     - hand-off views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views match their netlists, check seen to fail on bad inputs
+   * - *Reset tests of the top-level bench*
+     - top
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 16 bench items pass, reset text of the interface corrected
+   * - *Static drop over both levels*
+     - both
+     - sign-off drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``VSS`` 2.44% at 1.25 times the workload, within 3%
+   * - *Flat timing check*, section Shift mode times every endpoint
+     - both
+     - routing
+     - +15.3
+     - 0.0
+     - +6.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - no endpoint untimed in shift (105,281 before), passes
+   * - *Clock tree check*, section Both corners on the final layouts
+     - both
+     - routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 507.1 ps and skew 64.6 ps at SS, skew 46.6 ps at FF
+   * - *Power intent check of the switched tiles*
+     - top
+     - placement and routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - utilization 88.9% with fill counted (routed)
+     - switched tile outputs load only clamps or switched tiles
+   * - *Hold cells of the routed top*
+     - top
+     - routing
+     - +15.3 (flat)
+     - 0.0
+     - +6.8 (FF, flat)
+     - n/a
+     - n/a
+     - n/a
+     - 2,411 hold cells, 1,173 of them on the key inputs
+   * - *Clean-checkout sign-off*
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - *Release 1.0*
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled

@@ -88,7 +88,7 @@ and the test-net slew repair held to the test nets (*Top ground at the SRAM
 and input hold*, section The ground drawn in the grid step). We ran
 ``signoff run signoff/eumelanin_pfe.toml -j 8 --record`` on the routed tile
 of 20:20 and the top of 05:11 (commit ``6175b36``), with no pending list,
-from 05:17 to 05:43 (25 minutes). It passed::
+from 05:17 to 05:43 (26 minutes). It passed::
 
     PASS  drc          3 of 3 items passed, 1510 s
     PASS  levels       1 of 1 items passed
