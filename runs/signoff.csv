@@ -12,7 +12,7 @@ eumelanin_pfe,exceptions,15
 eumelanin_pfe,hold_slack_ns,0.012347
 eumelanin_pfe,max_delays_ns,15.8333
 eumelanin_pfe,period_ns,0.8333
-eumelanin_pfe,power_mw,68.6103
+eumelanin_pfe,power_mw,86.2287
 eumelanin_pfe,setup_slack_ns,0.022731
 eumelanin_pfe,synth_cells,4244
 eumelanin_pfe,timed_endpoints,23998
@@ -29,7 +29,7 @@ pfe_tile,excepted_endpoints,0
 pfe_tile,exceptions,2
 pfe_tile,hold_slack_ns,0.006527
 pfe_tile,period_ns,0.8333
-pfe_tile,power_mw,6.63746
+pfe_tile,power_mw,8.72876
 pfe_tile,setup_slack_ns,0.021375
 pfe_tile,synth_cells,16654
 pfe_tile,timed_endpoints,28306

@@ -47,10 +47,15 @@ name = "kout_*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+[power]
+# Power and drop over the workload's sustained window alone, one key a
+# cycle, as the bench's sustained_from_ns and sustained_to_ns figures give it
+from_ns = 2450.3
+to_ns = 4449.5
+
 # The top feeds the tile from M7 straps 10.8 um apart that cross the tile's M6
 # straps, so each M6 strap is fed at those crossings: VDD at x = 2.0 + 10.8 k
 # and VSS at x = 7.4 + 10.8 k (um, tile coordinates)
-[power]
 sources.VDD = [
   ["M6", 2.0, 1.977], ["M6", 12.8, 1.977], ["M6", 23.6, 1.977], ["M6", 34.4, 1.977], ["M6", 45.2, 1.977], ["M6", 56.0, 1.977], ["M6", 66.8, 1.977], ["M6", 77.6, 1.977],
   ["M6", 2.0, 7.377], ["M6", 12.8, 7.377], ["M6", 23.6, 7.377], ["M6", 34.4, 7.377], ["M6", 45.2, 7.377], ["M6", 56.0, 7.377], ["M6", 66.8, 7.377], ["M6", 77.6, 7.377],
