@@ -1,6 +1,7 @@
 # Post-layout checks of both levels: scan shift, flat timing, clock tree,
-# SLVT share, isolation and reset from an unknown state, power intent on the
-# routed top and static drop over both levels
+# SLVT share, four-state runs (isolation, reset from an unknown state, a
+# power cycle, writes to switched-off tiles), power intent on the routed top
+# and static drop over both levels
 
 CHECKS ?= $(BUILD)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -29,10 +30,12 @@ CHECK_TOP_ROUTED_DEF ?= $(TOP_FINAL)/eumelanin_pfe.def
 CHECK_SDC_DIR ?= constraints/eumelanin_pfe
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-timing check-tree check-slvt check-iso check-reset
+.PHONY: check-power-cycle check-off-writes
 .PHONY: check-power-intent check-ir-budget
 .PHONY: check-parasitics
 
-checks: check-scan check-timing check-tree check-slvt check-iso check-reset check-power-intent check-ir-budget
+checks: check-scan check-timing check-tree check-slvt check-iso check-reset check-power-cycle check-off-writes \
+  check-power-intent check-ir-budget
 
 # A simulation passes when it exits 0 and its log ends in the given line.
 # A non-zero exit is appended to the log, so it can never end in that line.
@@ -162,6 +165,18 @@ check-iso check-reset: check-%:
 	$(SIM) $(SIM_GATES) $(ISO)/$*_flops.sv $(ISO)/$*_cells.v $(ISO_SOURCES) $(SIM_TOP) iso_tb $(SIM_SEED) $(CHECK_SEED) \
 	  +test=$(if $(filter iso,$*),isolation,reset) > $(ISO)/$*.log 2>&1 || echo "simulator exit $$?" >> $(ISO)/$*.log
 	$(call log_ends_in,$(ISO)/$*.log,$(if $(filter iso,$*),isolation,reset): PASS,four-state $(if $(filter iso,$*),isolation,reset))
+
+# Power cycle of tiles 4 to 7 under back-to-back lookups, and writes to them
+# while they are off. Both take the supply away from tiles 4 to 7 for part of
+# the run, through the forces that scripts/switched_tiles.py writes.
+check-power-cycle check-off-writes: check-%:
+	@mkdir -p $(ISO)
+	$(call cell_models,$(ISO)/$*_cells.v)
+	python3 scripts/flop_list.py --scope iso_tb.dut --out $(ISO)/$*_flops.sv $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+	python3 scripts/switched_tiles.py --scope iso_tb.dut --out $(ISO)/$*_switched.sv $(CHECK_TILE_NETLIST)
+	$(SIM) $(SIM_GATES) $(ISO)/$*_switched.sv $(ISO)/$*_flops.sv $(ISO)/$*_cells.v $(ISO_SOURCES) $(SIM_TOP) iso_tb \
+	  $(SIM_SEED) $(CHECK_SEED) +test=$(subst -,_,$*) > $(ISO)/$*.log 2>&1 || echo "simulator exit $$?" >> $(ISO)/$*.log
+	$(call log_ends_in,$(ISO)/$*.log,$(subst -,_,$*): PASS,four-state $(subst -, ,$*))
 
 # Loads of the switched tiles' outputs on the routed top, after hold repair.
 # make check-floorplan runs the same rule on the placed top.
