@@ -104,6 +104,6 @@ Not checked
 Lookups during the transition itself (traffic stops before ``pm_off_req``
 and resumes after ``pm_off_ack``), power-up from off, and writes to tiles 4
 to 7 while they are off are not in these two runs. The power-cycle and
-off-write runs cover them (*Power cycle and writes to switched-off tiles*).
+off-write runs cover them (*Power cycle and off-write checks*).
 Any timing is unchecked: every run has zero delays. A random start of the
 registers other than X was not tried.
