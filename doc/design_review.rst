@@ -86,18 +86,23 @@ were in.
        M7.
      - 571 ps nominal (about 300 top, 270 tile), LVT clock cells, horizontal
        legs on M6 and vertical on M7.
-     - ``make check-tree`` on flat timing after the trees: 509.0 ps and
-       64.4 ps of skew over the registers of both levels, on the final
-       layouts (*Clock tree check*).
+     - ``make check-tree`` on flat timing after the trees, one session a
+       corner: 507.1 ps and 64.6 ps of skew at SS, 321.1 ps and 46.6 ps at
+       FF, over the registers of both levels on the final layouts (*Clock
+       tree check*).
    * - DR-9
      - medium
      - An IR split of 0.8% tile and 1.6% top left the top short at a bump
        pitch of 100 um for each rail.
      - 0.4% tile and 2.0% top, bumps in a supply and ground checkerboard,
        wide M9 under each bump.
-     - Sign-off ``ir`` at both levels fed at the bump footprints: 0.22% in
-       the tile; ``VDD`` and ``VDD_SW`` pass at the top, ``VSS`` misses with
-       4.55% at the SRAM and is open (*Top power grid and drop*).
+     - Sign-off ``ir`` at both levels fed at the bump footprints, over
+       the workload's sustained window: 0.27% (``VDD``) and 0.30% (``VSS``)
+       in the tile, 1.23%, 1.12% and 1.85% at the top, and 1.88%, 1.73%
+       and 2.68% over both levels at 1.25 times that load (``make
+       check-ir-budget``, *Static drop over both levels*). The ``VSS`` miss
+       of 4.55% at the SRAM was closed in the grid (*Top ground at the SRAM
+       and input hold*).
    * - R2-1
      - high
      - The sequencer could hold the whole key port shut: with the rail

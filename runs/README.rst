@@ -19,7 +19,9 @@ cell area or utilization.
 ``runs/signoff.csv`` holds the figures that the sign-off command recorded
 with ``--record`` for both levels. The top's come from its third whole run
 (*Top sign-off, whole run*) and the tile's from its run on the sharper bench
-(*Tile sign-off, whole runs*).
+(*Tile sign-off, whole runs*), and the power of both from the runs over the
+workload's sustained window (*Static drop over both levels*). The
+clean-checkout sign-off matched every recorded figure.
 
 .. list-table::
    :header-rows: 1
@@ -481,23 +483,33 @@ with ``--record`` for both levels. The top's come from its third whole run
      - n/a
      - n/a
      - 2,411 hold cells, 1,173 of them on the key inputs
-   * - *Clean-checkout sign-off*
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-   * - *Release 1.0*
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+   * - *Clean-checkout sign-off and release 1.0*, ``make signoff``
+     - tile
+     - whole sign-off
+     - +21.4
+     - 0.0
+     - +6.5
+     - not recorded
+     - 0 deck markers
+     - die 7,372 um2
+     - ``SIGNOFF PASS``, 8.73 mW, drop 0.30%
+   * - *Clean-checkout sign-off and release 1.0*, ``make signoff``
+     - top
+     - whole sign-off and own checks
+     - +22.7
+     - 0.0
+     - +12.3
+     - not recorded
+     - 0 deck markers
+     - die 89,617 um2, 68.2%
+     - ``SIGNOFF PASS``, 86.2 mW, drop 1.85%; every own check passes
+   * - *Clean-checkout sign-off and release 1.0*, release runs
+     - both
+     - release sign-off
+     - +21.4 tile, +22.7 top
+     - 0.0
+     - +6.5 tile, +12.3 top
+     - not recorded
+     - 0 deck markers
+     - as above
+     - ``SIGNOFF PASS`` at both levels; tile control mutants 18 of 20

@@ -132,13 +132,43 @@ Bad inputs
 The copies were made with ``sed`` on the figure's text and with a short
 Python edit of the JSON for the missing item.
 
+Over the sustained window
+-------------------------
+
+The power was the average over the whole workload run, whose sustained
+window is 2,400 of its 5,376 cycles. Both configurations now count the
+activity of that window alone (``[power]`` ``from_ns = 2450.3``, ``to_ns =
+4449.5``, the bench's ``sustained_from_ns`` and ``sustained_to_ns``), which
+is the peak that the requirement names. The tile went from 6.64 to 8.73 mW
+and the top, with its tiles, from 68.6 to 86.2 mW.
+
+``make signoff`` from a clean checkout of commit ``c520453`` (*Clean-checkout
+sign-off and release 1.0*) ran the check on its own tile and top runs::
+
+    VDD         1.234    0.266    1.500    1.875
+    VDD_SW      1.117    0.266    1.383    1.729
+    VSS         1.847    0.295    2.143    2.678
+    pass static drop over both levels at 1.25 times the workload's power: worst 2.68% on VSS, within 3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Whole run average (top of 05:17, tile of 20:20)
+     - Sustained window (clean checkout)
+   * - ``VDD``
+     - 1.70%
+     - 1.88%
+   * - ``VDD_SW``
+     - 1.30%
+     - 1.73%
+   * - ``VSS``
+     - 2.44%
+     - 2.68%
+
 Not checked
 -----------
 
-The power is the average over the whole workload run. The sustained window
-is 2,400 of its 5,376 cycles, and the rest carries configuration writes,
-lookups at a lower rate and the reset, so the figure is likely somewhat
-below the window's, which is the peak that the requirement names. We did
-not measure the window alone. Dynamic drop, current density and the bumps'
-own resistance are outside this check, and the SRAM counts with the 4 mW
-that the sign-off configuration gives it.
+Dynamic drop, current density and the bumps' own resistance are outside
+this check, and the SRAM counts with its Liberty power plus the 4 mW that
+the sign-off configuration adds, about 7.4 mW in all.

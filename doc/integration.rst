@@ -1,0 +1,696 @@
+Eumelanin-PFE integration notes
+===============================
+
+Eumelanin-PFE is a hard macro of 423.36 x 211.68 um in the ASAP7 kit
+(*Clean-checkout sign-off and release 1.0*). It sits between the parser and
+the capture DMA queue manager, takes one header key per cycle of
+``clk_core`` (1.2 GHz) and returns the action record and the packet's tag 12
+cycles later. The block is bumped over its area on three nets. Tiles 4 to 7
+(filters 64 to 127) are on ``VDD_SW``, which the board regulator switches,
+and everything else is on ``VDD``.
+
+These notes are for the team that places the block in the capture card's
+chip. The behaviour at the ports is specified in *Eumelanin-PFE interface*,
+and the floorplan, clocking and budgets are derived in *Eumelanin-PFE plan*.
+Figures name the run record behind them. The timing, clock, power and drop
+figures come from runs on the final layouts (tile of 2026-12-25 20:20, top
+of 2026-12-26 05:11).
+
+Both levels are signed off. A clean-checkout ``make signoff`` at commit
+``c520453`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
+``eumelanin_pfe``, and the tile's release run passed. For the top's release
+run see *Clean-checkout sign-off and release 1.0*. No pending row remains at
+either level.
+
+Views and make targets
+----------------------
+
+``make handoff`` collects the views that we hand over into ``build/handoff/``,
+with a folder for each level (``pfe_tile/`` and ``eumelanin_pfe/``). The
+tile's views are included because the top's GDS and timing are built from
+them, and a chip-level timing run that looks inside the top needs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``pfe_tile/``
+     - ``eumelanin_pfe/``
+   * - GDS
+     - routed tile
+     - routed top with the tile merged in, SRAM cell empty
+   * - LEF abstract
+     - yes
+     - yes
+   * - Liberty at SS, TT and FF
+     - yes
+     - yes
+   * - Netlist (Verilog)
+     - yes
+     - yes
+   * - SPEF at SS, TT and FF
+     - yes
+     - yes
+   * - SDC
+     - ``func``, ``shift``
+     - ``func``, ``func_swoff``, ``shift``
+   * - UPF
+     -
+     - yes
+
+The corners are those of the kit's libraries (SS at 0.63 V and 100 C, TT at
+0.7 V and 25 C, FF at 0.77 V and 0 C). A few things about these views are
+easy to miss:
+
+* The kit ships no layout for the action-table SRAM (``fakeram7_128x64``).
+  The top's GDS has an empty cell in its place, and LVS took the SRAM as its
+  LEF pins (*Top sign-off, first pass*).
+* ASAP7 has one set of extraction rules, so the three SPEF files of a level
+  hold the same parasitics and the corners differ by their Liberty alone.
+* The SDC files are written from the routed database with the clocks
+  propagated. Their port delays refer to the clock pin of one register
+  (``-reference_pin``), as explained under `Budgets`_.
+* The SRAM has a typical-only timing view, which the constraints derate by
+  10%. Slacks through the SRAM are therefore estimates, and so is every arc
+  through it in the top's Liberty views at SS and FF.
+* The top's LEF abstract and Liberty views are written from its routed
+  database. ``make handoff`` checks their pin names, directions, clocks and
+  supplies against the netlist (*Hand-off views of both levels*). No run has
+  used them at a level above yet, and their numbers have not been compared
+  with flat timing of the top.
+* The top's LEF obstructions reach 23 nm below and above its outline, where
+  the M5 stripes of its grid end. A level above must keep those 23 nm clear.
+
+The targets that build these views and check them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make handoff``
+     - ``build/handoff/`` with both folders as above, each level's LEF and
+       Liberty checked against its netlist
+   * - ``make gds``
+     - both levels to GDS, with the tile's LEF, GDS and Liberty in
+       ``build/pfe_tile/handoff/`` and the top's final views in
+       ``build/eumelanin_pfe/final/``
+   * - ``make signoff``
+     - ``make gds``, the whole sign-off of the tile and then of the top,
+       and ``make checks``
+   * - ``make checks``
+     - the post-layout checks of both levels that the sign-off does not
+       make (scan shift, flat timing, the clock tree and others, listed in
+       the README)
+   * - ``make top-bumps``
+     - the bump points of the drop analysis, read from the routed top
+
+Ports and budgets
+-----------------
+
+``clk_core`` enters on M6 at the lower-left corner (x = 0, y = 2 um). The
+key inputs and ``rst_core_n`` are on the left edge, the results on the right
+edge within 20 um of the SRAM, and ``clk_pm``, the power handshake, the test
+and the BIST pins on the bottom edge. Edge pins are on M4 (left and right)
+and M3 (bottom). Signals use M1 to M7, and M8 and M9 carry the block's power
+grid and bumps.
+
+What the neighbours need to know about the traffic:
+
+* The key port has no backpressure. A packet presented while the port is
+  closed (during and right after a core reset, and during a memory test) is
+  dropped whole, and the parser is not told.
+* An accepted lookup gives one result 12 cycles later, and results leave
+  in order.
+* A configuration packet gives no result, and its slot in the result stream
+  stays empty. The queue manager must not count on one result per key.
+* ``res_action`` and ``res_tag`` are zero while ``res_valid`` is low.
+
+Budgets
+~~~~~~~
+
+All port budgets count from the mean clock arrival at the block's own
+registers. In the written SDC this is the clock pin of the register whose
+arrival is nearest that mean, named with ``-reference_pin``. An input delay
+of 330 ps means that the key must be at the pin 330 ps after the clock
+reaches that register. The cycle is split as written only if the
+neighbour's registers get their clock at the same moment, which is why
+``clk_core`` must be balanced with the MAC's tree
+(see `Clock insertion delay`_). For example, a parser register that is
+clocked 40 ps before the block's mean arrival gains 40 ps of setup on the
+key, and its path must then hold the data for 40 ps, since the minimum input
+delay is 0.
+
+.. list-table:: Port budgets of the top (ps, maximum delay outside the block)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func``, ``func_swoff``
+     - ``shift``
+   * - ``key_valid``, ``key_cfg``, ``key_tag``, ``key_data``
+     - in
+     - ``clk_core``
+     - 330
+     - 2,500
+   * - ``res_valid``, ``res_action``, ``res_tag``
+     - out
+     - ``clk_core``
+     - 420
+     - 2,500
+   * - ``bist_run``, ``test_mode``, ``scan_en``, ``scan_in[34:0]``
+     - in
+     - ``clk_core``
+     - 416.65
+     - 2,500
+   * - ``bist_done``, ``bist_fail``, ``scan_out[34:0]``
+     - out
+     - ``clk_core``
+     - 416.65
+     - 2,500
+   * - ``scan_in[35]``
+     - in
+     - ``clk_pm``
+     - 5,000
+     - 2,500
+   * - ``pm_off_ack``, ``scan_out[35]``
+     - out
+     - ``clk_pm``
+     - 5,000
+     - 2,500
+   * - ``rst_core_n``
+     - in
+     - none (from the ``clk_core`` edge at the port)
+     - 416.65, bound 833.3
+     - 2,500, bound 5,000
+   * - ``rst_pm_n``, ``pm_off_req``, ``pm_pgood``
+     - in
+     - none (from the ``clk_pm`` edge at the port)
+     - 5,000, bound 10,000
+     - 2,500, bound 5,000
+
+All minimum delays are 0. The asynchronous inputs have no hold check and are
+held to their bound instead, a maximum delay from the pin to the first
+synchronizer stage that ignores clock latency. The inputs are timed with a
+``BUFx2_ASAP7_75t_R`` as their driver and the outputs with a load of 4 fF. A
+weaker driver or a heavier load takes time out of the budgets above, so such
+a port must be timed again against the top's Liberty view. The clock
+uncertainty is 25 ps for setup and 8 ps for hold, with 5% derates on cells
+and wires (10% on the SRAM).
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk_core`` 833.3 ps, ``clk_pm`` 10 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``func_swoff``
+     - as ``func``
+     - as ``func``, and the clamps of tiles 4 to 7 closed, so no path from
+       the switched tiles into always-on logic is timed
+   * - ``shift``
+     - both clocks 5 ns (200 MHz)
+     - ``test_mode`` 1, ``scan_en`` 1
+
+The two clocks are asynchronous. Each crossing between them is a one-bit
+level into a two-flop synchronizer. Note that ``test_mode`` and ``scan_en``
+are held by case analysis in every mode, so no path from them is timed, and
+they should only change while the clocks are stopped.
+
+With these budgets the routed top meets setup by +22.7 ps at SS and hold by
++12.3 ps at FF in ``func`` and ``func_swoff``, and setup by +1,941.7 ps at SS
+in ``shift`` (*Clean-checkout sign-off and release 1.0*). Timed flat over
+both levels, the worst slacks over all modes are +15.3 ps of setup at SS and
++6.8 ps of hold at FF, with every endpoint timed in every mode (*Flat timing
+check*, section Shift mode times every endpoint).
+
+Tile budgets
+~~~~~~~~~~~~
+
+A chip-level run that times the top flat uses the tile's views and SDC as
+well. The flat timing check reads the top's SPEF and then the tile's SPEF
+once for each of ``u_tile0`` to ``u_tile7`` (*Flat timing check*). The tile's
+budgets count from the mean arrival at the tile's registers in the same way.
+
+.. list-table:: Port budgets of the tile (ps, minimum 0)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - ``func``
+     - ``shift``
+   * - ``kin_*``, ``tile_rst``, ``tile_id``, ``scan_en``, ``scan_in``
+     - in
+     - 417
+     - 2,500
+   * - ``kout_*``
+     - out
+     - 500
+     - 3,000
+   * - ``match``, ``scan_out``
+     - out
+     - 417
+     - 2,500
+
+Tile inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with
+4 fF. The routed tile meets setup by +21.4 ps at SS and hold by +6.5 ps at
+FF (*Clean-checkout sign-off and release 1.0*).
+
+Clock insertion delay
+---------------------
+
+``clk_core`` runs from the corner port through a trunk and an H-tree to the
+eight tiles and the top's registers. The plan limits the insertion delay to
+600 ps, so that the MAC's tree can be balanced against it, and the skew to
+100 ps over the registers of both levels. ``clk_pm`` has a small separate
+tree in the bottom strip.
+
+.. list-table:: ``clk_core`` over the registers of both levels
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - SS
+     - 442.5 to 507.1
+     - 64.6
+   * - FF
+     - 274.6 to 321.1
+     - 46.6
+
+These figures come from *Clock tree check*, section Both corners on the
+final layouts. They are flat over all 55,349 registers of both levels, with
+the 5% late derate, and leave the SRAM's clock pin out. The earliest
+register is in tile 1 at both corners. The latest is the result register at
+SS and a sideband register at FF.
+
+The port budgets count from the mean arrival at the top's own registers,
+which the sign-off gives at each corner. These are the figures to balance
+the MAC's launching and capturing registers against.
+
+.. list-table:: Mean clock arrival at the top's own registers (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_core`` port register furthest from the mean
+     - ``clk_pm``
+   * - SS
+     - 464.3
+     - 31.1
+     - 62.5
+   * - TT
+     - 352.4
+     - 25.6
+     - 45.0
+   * - FF
+     - 288.8
+     - 22.7
+     - 35.2
+
+The table is from *Clean-checkout sign-off and release 1.0*. The ``clk_pm``
+port registers lie within 0.3 ps of their mean at every corner. No check
+reports the longest ``clk_pm`` insertion delay or its skew over all
+registers.
+
+A chip-level run that reads the top's Liberty view sees the tree as a
+``clk_core`` insertion delay of 492.0 ps at SS, 378.1 ps at TT and 313.4 ps
+at FF, taken at the smallest slew and load of each table (*Hand-off views of
+both levels*).
+
+Resets
+------
+
+Both resets are asynchronous at the pins. Each passes a two-flop
+synchronizer on its own clock for assertion and release, and every register
+that a reset clears has a synchronous reset. A core reset needs
+``clk_core`` running. A ``clk_pm`` reset needs both clocks, because the core
+side applies the isolation and the switched reset that the sequencer asks
+for. The table follows *Eumelanin-PFE interface*, section Resets, which is
+the reference for the edges and the outcome of each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_core_n``
+     - Low at 4 rising edges of ``clk_core``, at least 3.4 ns
+     - Every valid bit of the pipeline and every result in flight, the OR
+       masks of all eight tiles, the default action (to zero), the memory
+       test with ``bist_done`` and ``bist_fail``. While it acts, tiles 4 to
+       7 are isolated and held in reset.
+     - Comparators, term masks, the action table, the power sequencer and
+       ``pm_off_ack``
+   * - ``rst_pm_n``
+     - Low at 4 rising edges of ``clk_pm``, at least 40.1 ns
+     - The power sequencer, which returns to Off, and through it the OR
+       masks of tiles 4 to 7
+     - Tiles 0 to 3, the key port, the action table, the default action and
+       the memory test
+
+The key port opens at the seventh rising edge of ``clk_core`` after the
+first edge that samples ``rst_core_n`` high. The two resets can be applied
+and released in any order. After a core reset no filter matches and a
+lookup gets the default action (all zeros). The action table is not cleared
+by reset and holds unknown data after power-up, so each entry must be
+written before its filter's OR mask is set, or the table cleared by a memory
+test first.
+
+The four-state reset run held both resets low for exactly the minimum
+length from an unknown state, and the control outputs were known from the
+end of the reset on (*Isolation and reset checks*).
+
+Rails, bumps and currents
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feeds
+     - Bumps
+     - Worst static drop in the top
+     - Both levels, times 1.25
+   * - ``VDD``
+     - the top's logic, the SRAM, tiles 0 to 3
+     - 20
+     - 1.23% (7.77 mV)
+     - 1.88%
+   * - ``VDD_SW``
+     - tiles 4 to 7
+     - 16
+     - 1.12% (7.04 mV)
+     - 1.73%
+   * - ``VSS``
+     - all
+     - 32
+     - 1.85% (11.6 mV)
+     - 2.68%
+
+The sign-off takes power and drop at SS (0.63 V) in mode ``func`` with all
+tiles on, over the sustained window of the workload run (one key a cycle,
+2,450.3 to 4,449.5 ns), which is the peak workload of the requirements. On
+that window the block draws 86.2 mW with its eight tiles, about 137 mA at
+0.63 V, all of which returns through ``VSS``. The sign-off's power report
+splits the power by cell group but not by supply, so we give no separate
+power or current for ``VDD`` and ``VDD_SW``. Each tile counts with the
+8.73 mW of its own run. The SRAM counts with its Liberty power plus 4 mW that
+the sign-off limits add, about 7.4 mW in all. Its model is typical-only, so
+that share is an estimate. The figures are from *Clean-checkout sign-off and
+release 1.0*.
+
+Inside a tile the drop is 0.27% on ``VDD`` and 0.30% on ``VSS``. The limits
+are 2% in the top and 0.4% in a tile, which add up to 3% at 1.25 times the
+workload (*Eumelanin-PFE plan*, section Power grid and IR drop). ``make
+check-ir-budget`` adds the tile's drop to each rail of the top and scales
+the sum by 1.25, which gives the last column of the table. The method is
+described in *Static drop over both levels*, and the figures are from the
+same clean-checkout run. The current with ``VDD_SW`` off has not been
+measured.
+
+The bumps are 50 um apart on each net. The M9 straps alternate between a
+supply and ``VSS`` every 25 um, and supply rows and ground rows are offset by
+25 um, which makes a checkerboard in which every supply bump has ground
+bumps beside it. ``VDD_SW`` takes the supply columns over the right half of
+the array (tiles 4 to 7), and ``VDD`` those over the left half and over the
+right strip, where the SRAM sits.
+
+.. list-table:: Bump centres from the die's lower-left corner (um)
+   :header-rows: 1
+
+   * - Net
+     - Columns (x)
+     - Rows (y)
+     - Bumps
+   * - ``VDD``
+     - 12.5, 62.5, 112.5, 162.5, 412.5
+     - 25, 75, 125, 175
+     - 20
+   * - ``VDD_SW``
+     - 212.5, 262.5, 312.5, 362.5
+     - 25, 75, 125, 175
+     - 16
+   * - ``VSS``
+     - 37.5, 87.5, 137.5, 187.5, 237.5, 287.5, 337.5, 387.5
+     - 50, 100, 150, 200
+     - 32
+
+``make top-bumps`` reads these points from the M9 straps of the routed top
+and the drop analysis feeds each rail there (*Top power grid and drop*). The
+plan gives no bump size, so the analysis feeds a point on the 3.2 um strap
+and assumes no wider footprint. Current density is not checked, since the
+kit gives no limits.
+
+Over the SRAM the grid step draws a 3.2 um ``VSS`` strap at x = 403.7 to
+406.9 um, which the SRAM's own M8 ``VSS`` straps join by vias. Five M9 bars,
+3.6 um tall and 5 um apart, tie it to the ``VSS`` bump column at x =
+387.5 um. Every M9 shape of the block is within the kit's width rule
+(*Top ground at the SRAM and input hold*, section The ground drawn in the
+grid step).
+
+Power sequence of ``VDD_SW``
+----------------------------
+
+The board drops ``VDD_SW`` when a light filter set is loaded. The block's
+power sequencer, on ``clk_pm``, isolates and resets tiles 4 to 7 before it
+lets the rail go, and reverses the order on power-up. Tiles 0 to 3 and the
+key port keep working throughout, and a lookup sees either all eight
+tiles or tiles 0 to 3 alone. ``pm_pgood`` must be high only while
+``VDD_SW`` is up and stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Side
+     - Action
+     - Condition or time
+   * - 1
+     - board
+     - raises ``pm_off_req``
+     - ``VDD_SW`` up, ``pm_pgood`` high
+   * - 2
+     - block
+     - clamps tiles 4 and 6, then tiles 5 and 7 one cycle later, then holds
+       tiles 4 to 7 in reset
+     -
+   * - 3
+     - block
+     - raises ``pm_off_ack``
+     - at most 16 ``clk_pm`` cycles (160 ns) after step 1
+   * - 4
+     - board
+     - lowers ``pm_pgood`` and turns the regulator off
+     - only once ``pm_off_ack`` is high
+   * - 5
+     - board
+     - turns the regulator on and lowers ``pm_off_req``
+     - whenever the filters 64 to 127 are wanted again
+   * - 6
+     - board
+     - raises ``pm_pgood``
+     - once ``VDD_SW`` is up and stable
+   * - 7
+     - block
+     - releases the reset of tiles 4 to 7, then the clamps, and lowers
+       ``pm_off_ack``
+     - at most 16 ``clk_pm`` cycles after the later of step 5 and step 6
+   * - 8
+     - software
+     - reloads filters 64 to 127
+     - writes land from the first ``clk_core`` edge after ``pm_off_ack`` is
+       seen low
+
+While the switched tiles are off, a lookup's result depends on filters 0 to
+63 alone. Writes to tiles 4 to 7 are dropped once ``pm_off_ack`` has been
+high for 8 ``clk_pm`` cycles of a power-down, and for as long as the
+sequencer stays off. During a power-up the switched reset is released while
+``pm_off_ack`` is still high, so writes sent between the start of the
+power-up and step 8 may land or not. Software should hold them until step 8.
+The switched reset clears the OR masks of tiles 4 to 7, so after step 7
+those filters match nothing until they are loaded again.
+
+The special cases follow the same states. A fall of ``pm_pgood`` while the
+rail is on starts the power-down as ``pm_off_req`` does, but the board must
+still keep ``VDD_SW`` up until ``pm_off_ack`` is high. After ``rst_pm_n`` the
+sequencer starts with ``pm_off_ack`` high, as after step 4, and then powers
+the tiles up through steps 6 and 7 once ``pm_pgood`` is high and
+``pm_off_req`` low. This is also the power-on sequence of the chip.
+
+The four-state isolation run drove all outputs of tiles 4 to 7 to X once
+``pm_off_ack`` was high. No X reached an always-on flop, and all 600 lookups
+gave the correct result (*Isolation and reset checks*). Two more four-state
+runs on the routed netlists cover the rest of the cycle (*Power cycle and
+off-write checks*). The first takes tiles 4 to 7 through a whole power
+cycle with a lookup in every cycle, the tiles' inputs forced to X while the
+rail is down, and a reload afterwards. All 1,431 lookups were correct, and
+``pm_off_ack`` rose and fell 9 ``clk_pm`` edges after the request. The
+second sends writes at tiles 4 to 7 while they are off, with the rail up and
+then down. None reached the tiles, and all 1,768 lookups were correct. Both
+runs keep writes out of the power-up window above, and neither covers a
+power-down started by ``pm_pgood`` falling or a reset during a power
+cycle.
+
+Power intent
+------------
+
+The block's UPF describes two domains on three supply ports. It is loaded
+at the block's instance, and the chip's supply nets are connected to
+its ports, for example for an instance ``u_pfe``::
+
+    load_upf eumelanin_pfe.upf -scope u_pfe
+    connect_supply_net VDD -ports u_pfe/VDD
+    connect_supply_net VDD_SW -ports u_pfe/VDD_SW
+    connect_supply_net VSS -ports u_pfe/VSS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Contains
+     - Power
+     - Ground
+   * - ``PD_AON``
+     - the top and tiles 0 to 3
+     - ``VDD``
+     - ``VSS``
+   * - ``PD_SW``
+     - ``u_tile4`` to ``u_tile7``
+     - ``VDD_SW``
+     - ``VSS``
+
+The power state table has two states, ``all_on`` and ``switched_off``.
+Neither state has ``VDD`` off, and a chip-level state with ``VDD_SW`` on and
+``VDD`` off is not allowed. Both supplies are declared at 0.63 V (the SS
+voltage) and always run at the same voltage, so no level shifters are
+needed.
+
+The isolation is written in the RTL. The clamps are AND gates in the
+always-on top, placed beside the output pins of tiles 4 to 7 with no cell in
+between, and they cover ``match`` and ``scan_out``. The UPF therefore
+declares ``-no_isolation`` for the outputs and inputs of ``PD_SW``, and the
+chip flow must not add isolation cells there. The inputs of the switched
+tiles need none, since they are driven from ``VDD``, and the key chain from
+tile 4 to tile 5 (and 6 to 7) stays inside ``PD_SW``. There is no power
+switch on the chip, because the board regulator switches ``VDD_SW`` through
+its own bumps. There is no retention either, because tiles 4 to 7 are
+reloaded after every power-up.
+
+Scan test
+---------
+
+The block has full scan with 36 chains, each on one clock. Scan flops have
+``QN`` only, so a chain of odd length returns its pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit of ``scan_in`` and ``scan_out``
+     - Chain
+     - Clock
+     - Length (flops)
+   * - ``4t`` and ``4t+2`` (t = 0 to 7)
+     - chains 0 and 2 of tile t
+     - ``clk_core``
+     - 1,674
+   * - ``4t+1`` and ``4t+3``
+     - chains 1 and 3 of tile t
+     - ``clk_core``
+     - 1,675
+   * - 32, 33, 34
+     - the top's chains
+     - ``clk_core``
+     - 589, 589, 587
+   * - 35
+     - power sequencer and its synchronizers' outputs
+     - ``clk_pm``
+     - 13
+
+The lengths are those that the scan shift check traced on the final layouts
+(*Clean-checkout sign-off and release 1.0*).
+
+To shift, ``test_mode`` and ``scan_en`` are held high and the chains are
+clocked at up to 200 MHz. ``test_mode`` opens the clamps, so the chains of
+tiles 4 to 7 (bits 16 to 31) reach their ports, and it takes the switched
+tiles' reset from the core reset alone. Because the clamps are open,
+``VDD_SW`` must be up whenever ``test_mode`` is high. In functional use
+``test_mode`` and ``scan_en`` are low and every ``scan_out`` bit is zero.
+
+The scan shift check shifted a pattern through every chain of the final
+layouts in the simulator, the ``clk_core`` chains with ``clk_pm`` stopped and
+then chain 35 with ``clk_core`` stopped (*Scan shift check*, and
+*Clean-checkout sign-off and release 1.0*). That simulation has zero delays.
+The shift timing comes from the flat timing check, which in mode ``shift``
+times every endpoint, the functional paths at the shift clocks included. It
+gives setup +1,913.7 ps at SS and hold +6.8 ps at FF (*Flat timing check*,
+section Shift mode times every endpoint). Capture is neither simulated nor
+timed as a separate mode, and we deliver no test patterns or fault
+coverage. The SRAM is covered by its memory test.
+
+Memory test
+-----------
+
+The action table has a March C- test (1,280 operations over 128 words).
+``bist_run`` is synchronous to ``clk_core``. The full description is in
+*Eumelanin-PFE interface*, section Memory test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Result
+   * - 1
+     - raise ``bist_run``
+     - the key port closes at the first edge that samples it high, and the
+       packets accepted before still complete
+   * - 2
+     - wait
+     - after 12 cycles of drain the March runs to its end, whatever
+       ``bist_run`` does
+   * - 3
+     - wait for ``bist_done`` high
+     - ``bist_fail`` high means a fault and holds until the next March
+   * - 4
+     - lower ``bist_run``
+     - ``bist_done`` falls after the first edge that samples ``bist_run``
+       low
+   * - 5
+     - reload the action table
+     - the key port opens at the first edge after ``bist_done`` has fallen,
+       and the table reads all zeros
+
+A March takes 1,293 to 1,300 cycles from ``bist_run`` rising to
+``bist_done``, about 1.08 us at most at 1.2 GHz. The testbench measured
+1,293 cycles (*Clean-checkout sign-off and release 1.0*). The default
+action, the tiles and the power state are untouched, so filters that are
+still enabled return all-zero actions (drop) until their entries are written
+again. A core reset ends a March at once and clears ``bist_done`` and
+``bist_fail``.
+
+What is open
+------------
+
+Both levels are signed off. The state of the project and the known
+weaknesses of the design and its tests are kept in the README, section What
+is closed and what is open. The points that matter most for integration:
+
+* No chip-level run has read the hand-off views of either level yet. The
+  tile's views have been read only by the top's own runs.
+* The SRAM model is typical-only, so slacks through the SRAM and its power
+  are estimates. The kit has no layout for it.
+* The four-state runs on the netlists have zero delays only.
+* Currents are given for the whole block with all tiles on. The split
+  between ``VDD`` and ``VDD_SW``, the currents with ``VDD_SW`` off, current
+  density and the bump size are not covered.
+* Mutant survivors remain at the top (23, 95 and 104) and in the tile (93).
+* Under Verilator, ``$urandom`` is one generator for all processes, so a
+  build that adds a process (gate-level netlists, mutants) may not replay
+  exactly the stimulus of the RTL bench.
