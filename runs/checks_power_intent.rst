@@ -131,6 +131,19 @@ Both fail ``make check-power-intent CHECK_TOP_ROUTED_DEF=...``:
 A DEF path that does not exist fails as well, since the log then never
 ends in the pass line (``ORD-0003``, ``openroad exit 1``).
 
+Held in the flow
+----------------
+
+The final top had no cell on these nets, so nothing needed a fix. The
+top's global placement now also sets ``dont_touch`` on the 1,050 nets
+between switched tiles, beside the clamp nets, so that no later repair can
+put a cell there. The receiving tile carries the hold of its ``kin_*``
+inputs itself. This went into the same layout run as the new ``VSS``
+straps at the SRAM (*Top ground at the SRAM and input hold*, section The
+ground drawn in the grid step), so its own timing cost can't be told apart;
+the layout as a whole closed with hold +12.3 ps at FF in sign-off, and no
+key-chain path between switched tiles is among the worst.
+
 Not checked
 -----------
 
