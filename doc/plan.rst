@@ -27,7 +27,8 @@ Levels
      - Notes
    * - Top
      - ``eumelanin_pfe``
-     - 12,574 cells of its own when routed (*Top routing*)
+     - 12,657 cells of its own when routed (*Clean-checkout sign-off and
+       release 1.0*)
      - key ingress, configuration decode, match alignment and clamps,
        gather, priority encode, action table, BIST, power sequencer
    * - Partition
