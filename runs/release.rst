@@ -95,7 +95,10 @@ which changes no RTL, constraint, flow script or sign-off configuration)
 and ran ``make check-power-cycle check-off-writes`` on the same layouts:
 both passed (1,431 lookups through a power cycle, 1,768 lookups around
 1,392 writes to switched-off tiles). ``signoff run --only lock`` in the
-clone, now beside the locked limits, passed at both levels.
+clone, now beside the locked limits, passed at both levels. ``make handoff
+THREADS=4`` then built the views of both levels from the release layouts
+in 15 s, and its check of the views against the netlists passed (16 checks
+at each level).
 
 Release runs
 ------------
@@ -122,8 +125,9 @@ The top's release run compared the lock (2 of 2 items), and every other
 check gave the items and figures of the whole run. Nothing is open at
 either level, and no pending row exists.
 
-Release 1.0 is commit ``c520453``. A rehearsal of ``.ci/run`` on a clean
-checkout of that commit is recorded in the README.
+Release 1.0 is commit ``c520453``. On a clean checkout of that commit, with
+an empty ``HOME``, ``.ci/run`` passed all nine steps in 829 s, mutants of
+both levels included (tile 600 s, top 825 s, beside the other steps).
 
 What stays open
 ---------------
