@@ -399,9 +399,9 @@ tiles on, over the sustained window of the workload run (one key a cycle,
 2,450.3 to 4,449.5 ns), which is the peak workload of the requirements. On
 that window the block draws 86.2 mW with its eight tiles, about 137 mA at
 0.63 V, all of which returns through ``VSS``. The sign-off's power report
-splits the power by cell group but not by supply, so we give no separate
-power or current for ``VDD`` and ``VDD_SW``. Each tile counts with the
-8.73 mW of its own run. The SRAM counts with its Liberty power plus 4 mW that
+does not split by supply, but each tile counts in it with the 8.73 mW of
+its own run, so ``VDD_SW`` carries the four switched tiles, 34.9 mW (about
+55 mA), and ``VDD`` the rest, 51.3 mW (about 81 mA). The SRAM counts with its Liberty power plus 4 mW that
 the sign-off limits add, about 7.4 mW in all. Its model is typical-only, so
 that share is an estimate. The figures are from *Clean-checkout sign-off and
 release 1.0*.
