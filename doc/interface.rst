@@ -543,10 +543,11 @@ Writes to tiles 4 to 7 are dropped while they are held in reset. That is the
 case once ``pm_off_ack`` has been high for 8 ``clk_pm`` cycles of a
 power-down, for as long as the sequencer stays in Off, and never from the
 first ``clk_core`` edge after ``pm_off_ack`` is seen low at the end of a
-power-up. During a power-up ``pm_off_ack`` stays high while the switched
-reset is already released (about two ``clk_pm`` cycles after the sequence
-leaves Off, or after ``rst_pm_n`` ends), so writes between the start of a
-power-up and that edge may land or not.
+power-up. Writes from the start of a power-down until they are dropped
+may land or not. During a power-up ``pm_off_ack`` stays high while the
+switched reset is already released (about two ``clk_pm`` cycles after the
+sequence leaves Off, or after ``rst_pm_n`` ends), so writes between the
+start of a power-up and that edge may land or not too.
 
 Memory test
 -----------

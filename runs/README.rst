@@ -483,6 +483,17 @@ clean-checkout sign-off matched every recorded figure.
      - n/a
      - n/a
      - 2,411 hold cells, 1,173 of them on the key inputs
+   * - *Power cycle and off-write checks*
+     - top
+     - routed netlist, four-state
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,431 lookups through a power cycle and 1,768 around 1,392 writes
+       to switched-off tiles, all correct; fail with one clamp removed
    * - *Clean-checkout sign-off and release 1.0*, ``make signoff``
      - tile
      - whole sign-off
@@ -513,3 +524,15 @@ clean-checkout sign-off matched every recorded figure.
      - 0 deck markers
      - as above
      - ``SIGNOFF PASS`` at both levels; tile control mutants 18 of 20
+   * - *Tests for the surviving mutants*
+     - both
+     - function sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - a white-box check of the tiles' ``match`` caught 100 but the sign-off
+       refuses it; 93, 95 and 104 equivalent under the interface; figures
+       unchanged

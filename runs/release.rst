@@ -135,8 +135,9 @@ What stays open
 * Mutant survivors: top 23 (``s1_valid`` held in a tile, which the top's
   ports cannot show), 95 and 104 (a complement mask rewritten with its own
   value, which the prover left undecided), tile 93 of the same kind, and at
-  a release tile 100, which the tile's own bench misses and the top's bench
-  catches.
+  a release tile 100, which the tile's own bench catches and the top-level
+  bench, the only one that counts at a release, cannot see
+  (*Tests for the surviving mutants*).
 * The SRAM's views are typical only, so timing and power through it are
   estimates, as the sign-off notes.
 * The four-state runs have zero delays. A power-down started by ``pm_pgood``
