@@ -18,8 +18,8 @@ of 2026-12-26 05:11).
 
 Both levels are signed off. A clean-checkout ``make signoff`` at commit
 ``c520453`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
-``eumelanin_pfe``, and the tile's release run passed. For the top's release
-run see *Clean-checkout sign-off and release 1.0*. No pending row remains at
+``eumelanin_pfe``, and the release runs of both levels passed
+(*Clean-checkout sign-off and release 1.0*). No pending row remains at
 either level.
 
 Views and make targets
