@@ -74,7 +74,7 @@ set die_width [expr {2 * $die_height}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_inset $die_width [expr {$die_height - $row_inset}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Tiles

@@ -45,6 +45,26 @@ if {[worst_slack -max] < 0} {
   repair_timing -setup
 }
 
+# Clock gates beside their registers
+# Global placement leaves some gates near their enable's source, up to
+# 150 um from the registers they clock. Each moves to the median of its
+# registers here, while legalization can still make room for it. Moved
+# after the rows are full, the gate of the gather register was carried to
+# the far side of a tile row, 94 um from its registers.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+}
+
 # Regions
 # The legalizer keeps cells of no region out of every region, so a buffer
 # that repair put inside a sideband region joins it.

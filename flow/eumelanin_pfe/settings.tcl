@@ -12,6 +12,11 @@ set top_strip 8.0
 set left_strip 18.0
 set sram_edge_margin 2.0
 
+# The rows start a row pair inside the lower and upper edges. Rails on the
+# die's edge put half their width, and the grid's vias on them, outside
+# the outline.
+set row_inset 0.54
+
 # Keep-outs
 # A row's height or so around every tile keeps its edge pins reachable. The
 # SRAM's pins face left on M4, where 3 um stay free for their wires.
