@@ -83,23 +83,30 @@ $(HANDOFF_TOP)/eumelanin_pfe_%.lib: $(HANDOFF)/stamps/eumelanin_pfe_%_lib
 	  $(PNR) $(TOP_FLOW)/views.tcl > $(HANDOFF)/logs/eumelanin_pfe_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/eumelanin_pfe_$*.log; exit 1; }
 
-# Each level's LEF and Liberty held to its netlist, SDC and supplies
-$(HANDOFF)/pfe_tile.checked: $(HANDOFF_TILE_VIEWS) scripts/check_views.py
+# Each level's LEF and Liberty held to its netlist, SDC and supplies, and its
+# LEF, final DEF and GDS to its outline. The GDS needs the klayout module.
+HANDOFF_TECH_LEF := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
+HANDOFF_LYT := $(TOP_PLATFORM)/KLayout/asap7.lyt
+HANDOFF_OUTLINE := --tech-lef $(HANDOFF_TECH_LEF) --lyt $(HANDOFF_LYT)
+
+$(HANDOFF)/pfe_tile.checked: $(HANDOFF_TILE_VIEWS) $(TILE_FINAL).def $(HANDOFF_TECH_LEF) $(HANDOFF_LYT) scripts/check_views.py
 	@rm -f $@
 	@mkdir -p $(HANDOFF)/logs
-	@python3 scripts/check_views.py --top pfe_tile --netlist $(HANDOFF_TILE)/pfe_tile.v \
+	@$(PYTHON_EXE) scripts/check_views.py --top pfe_tile --netlist $(HANDOFF_TILE)/pfe_tile.v \
 	  --lef $(HANDOFF_TILE)/pfe_tile.lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_TILE)/pfe_tile_$(corner).lib) \
 	  $(foreach mode,$(TILE_MODES),--sdc $(HANDOFF_TILE)/pfe_tile_$(mode).sdc) --power VDD --ground VSS \
+	  --def $(TILE_FINAL).def --gds $(HANDOFF_TILE)/pfe_tile.gds $(HANDOFF_OUTLINE) \
 	  > $(HANDOFF)/logs/check_pfe_tile.log 2>&1; status=$$?; \
 	  grep -hE '^FAIL|^views of' $(HANDOFF)/logs/check_pfe_tile.log; exit $$status
 	@touch $@
 
-$(HANDOFF)/eumelanin_pfe.checked: $(HANDOFF_TOP_VIEWS) scripts/check_views.py
+$(HANDOFF)/eumelanin_pfe.checked: $(HANDOFF_TOP_VIEWS) $(TOP_FINAL)/eumelanin_pfe.def $(HANDOFF_TECH_LEF) $(HANDOFF_LYT) scripts/check_views.py
 	@rm -f $@
 	@mkdir -p $(HANDOFF)/logs
-	@python3 scripts/check_views.py --top eumelanin_pfe --netlist $(HANDOFF_TOP)/eumelanin_pfe.v \
+	@$(PYTHON_EXE) scripts/check_views.py --top eumelanin_pfe --netlist $(HANDOFF_TOP)/eumelanin_pfe.v \
 	  --lef $(HANDOFF_TOP)/eumelanin_pfe.lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_TOP)/eumelanin_pfe_$(corner).lib) \
 	  $(foreach mode,$(TOP_MODES),--sdc $(HANDOFF_TOP)/eumelanin_pfe_$(mode).sdc) --upf $(HANDOFF_TOP)/eumelanin_pfe.upf \
+	  --def $(TOP_FINAL)/eumelanin_pfe.def --gds $(HANDOFF_TOP)/eumelanin_pfe.gds $(HANDOFF_OUTLINE) \
 	  > $(HANDOFF)/logs/check_eumelanin_pfe.log 2>&1; status=$$?; \
 	  grep -hE '^FAIL|^views of' $(HANDOFF)/logs/check_eumelanin_pfe.log; exit $$status
 	@touch $@
