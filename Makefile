@@ -26,6 +26,7 @@ include flow/eumelanin_pfe.mk
 include tb/bench.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/chip_read.mk
 
 .PHONY: all
 all: gds

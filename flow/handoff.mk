@@ -16,6 +16,7 @@ HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/eumelanin_pfe,.lef .gds .v .upf)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/pfe_tile.checked $(HANDOFF)/eumelanin_pfe.checked
+	$(MAKE) chip-read
 
 define copy_view
 @mkdir -p $(@D)
