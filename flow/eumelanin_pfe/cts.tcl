@@ -308,6 +308,16 @@ foreach iterm $sram_pins {
   }
   $iterm connect $leaf
   puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $best]
+
+  # The tree builder sized the leaf for its registers alone. With the
+  # SRAM's clock pin and up to 40 um more wire, a BUFx4 leaf gave its
+  # registers 73 ps of clock slew at TT, over the 60 ps limit.
+  foreach driver [$leaf getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set leaf_buffer [$driver getInst]
+    $leaf_buffer swapMaster [$db findMaster [lindex $clock_leaf_cells end]]
+    puts "[$leaf_buffer getName] now [lindex $clock_leaf_cells end]"
+  }
 }
 
 # Port budgets against the tree

@@ -35,9 +35,17 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing -pitch $grid_m5_pitch \
   -offset $grid_m5_offset -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+
+# The horizontal straps' offsets count from the core's lower edge, which
+# lies a row pair above the die's. They are given from the die's edge, so
+# that the straps keep their places against the tiles and the SRAM's grid.
+# Moved up with the rows, the M8 straps met the SRAM's grid elsewhere, and
+# the SRAM's VDD drop rose from 4.2 to 14.2 mV.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+  -offset [expr {fmod(0.513 - $row_inset + 5.4, 5.4)}] -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset 2.0 -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset [expr {2.0 - $row_inset}] \
+  -nets {VDD VSS VDD_SW}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -47,7 +55,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # M9 straps alternate supply and VSS. The supply is VDD_SW from the middle
 # of the channel left of the switched tiles to the right edge of the array,
-# and VDD elsewhere, as the bumps above them are.
+# and VDD elsewhere, as the bumps above them are. Every M9 strap runs the
+# die's full height. Ended at the core's edge, the sign-off's drop solver
+# gave the SRAM 14.1 mV on VDD, against 4.2 mV with straps of full height
+# and 5.2 mV from our own solver in both cases (see the run record of the
+# outline change).
 set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
 set switched_boxes [lmap name $switched { box_um [[ord::get_db_block] findInst $name] }]
 set switched_from [tcl::mathfunc::min {*}[lmap box $switched_boxes { lindex $box 0 }]]
@@ -65,7 +77,7 @@ for {set x $grid_m9_offset} {$x + $grid_m9_width < $die_width} {set x [expr {$x 
   }
 
   add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width -offset $x \
-    -number_of_straps 1 -nets $net
+    -number_of_straps 1 -extend_to_boundary -nets $net
   incr index
 }
 
@@ -77,7 +89,7 @@ for {set x $grid_m9_offset} {$x + $grid_m9_width < $die_width} {set x [expr {$x 
 # of the VDD column, where the SRAM's own M8 VSS straps join it. Bars tie
 # that strap to the bump column at the SRAM's height (below).
 add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width \
-  -offset [expr {$die_width - $grid_m9_edge_inset}] -number_of_straps 1 -nets VSS
+  -offset [expr {$die_width - $grid_m9_edge_inset}] -number_of_straps 1 -extend_to_boundary -nets VSS
 set sram_column [expr {$grid_m9_offset + $grid_m9_step * floor(([lindex $sram_box 0] - $grid_m9_offset) / $grid_m9_step)}]
 set sram_strap_right [expr {$sram_column + $grid_m9_step - $grid_m9_width / 2 - $grid_m9_gap}]
 set sram_strap [expr {$sram_strap_right - $grid_m9_width / 2}]
@@ -85,7 +97,7 @@ if {$sram_strap_right <= [lindex $sram_box 0]} {
   error "the VSS strap at $sram_strap misses the SRAM at [lindex $sram_box 0]"
 }
 add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $die_width -offset $sram_strap \
-  -number_of_straps 1 -nets VSS
+  -number_of_straps 1 -extend_to_boundary -nets VSS
 
 # Switched tiles
 # Over the switched tiles the M7 straps carry VDD_SW down to their M6 pins
