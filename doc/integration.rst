@@ -75,11 +75,11 @@ easy to miss:
   through it in the top's Liberty views at SS and FF.
 * The top's LEF abstract and Liberty views are written from its routed
   database. ``make handoff`` checks their pin names, directions, clocks and
-  supplies against the netlist (*Hand-off views of both levels*). No run has
-  used them at a level above yet, and their numbers have not been compared
-  with flat timing of the top.
-* The top's LEF obstructions reach 23 nm below and above its outline, where
-  the M5 stripes of its grid end. A level above must keep those 23 nm clear.
+  supplies against the netlist, and every shape of the LEF, the final DEF
+  and the GDS against the outline (*Hand-off views of both levels*). It
+  then reads the LEF and the Liberty as a level above would, and holds the
+  boundary slacks to the top's own sign-off (*Chip-level read of the top's
+  views*).
 
 The targets that build these views and check them:
 
@@ -129,17 +129,51 @@ What the neighbours need to know about the traffic:
 Budgets
 ~~~~~~~
 
-All port budgets count from the mean clock arrival at the block's own
-registers. In the written SDC this is the clock pin of the register whose
-arrival is nearest that mean, named with ``-reference_pin``. An input delay
-of 330 ps means that the key must be at the pin 330 ps after the clock
-reaches that register. The cycle is split as written only if the
-neighbour's registers get their clock at the same moment, which is why
-``clk_core`` must be balanced with the MAC's tree
+All port budgets count from the clock arrival at one of the block's own
+registers, the one whose arrival is nearest the mean over the top's
+registers. The written SDC names its clock pin with ``-reference_pin``. A
+maximum delay counts from that register's late arrival and a minimum delay
+from its early arrival, derates included, as the sign-off times them. An
+input delay of 330 ps therefore means that the key must be at the pin
+330 ps after the clock reaches that register. The cycle is split as written
+only if the neighbour's registers get their clock at the same moment, which
+is why ``clk_core`` must be balanced with the MAC's tree
 (see `Clock insertion delay`_). For example, a parser register that is
-clocked 40 ps before the block's mean arrival gains 40 ps of setup on the
+clocked 40 ps before the reference register gains 40 ps of setup on the
 key, and its path must then hold the data for 40 ps, since the minimum input
 delay is 0.
+
+A chip-level run with an ideal clock at the block's clock pins refers the
+budgets to that pin with the arrivals below: at SS the key's maximum input
+delay is 503.9 + 330 ps, and at FF its minimum input delay is 269.1 ps. An
+output's maximum delay becomes the budget less the late arrival, and its
+minimum delay the early arrival negated. ``make chip-read`` reads the table
+from this section and times the views so (*Chip-level read of the top's
+views*).
+
+.. list-table:: Clock arrival at the reference register (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early
+     - ``clk_core`` late
+     - ``clk_pm`` early
+     - ``clk_pm`` late
+   * - SS
+     - 431.0
+     - 503.9
+     - 85.5
+     - 99.1
+   * - FF
+     - 269.1
+     - 313.4
+     - 46.2
+     - 53.3
+
+The arrivals are those of the routed top of release 1.1 in its own
+sign-off. The late arrivals at SS and FF appear in the sign-off's setup
+reports, and the early ones come from our own timing of the same netlist
+with the sign-off's parasitics and constraints.
 
 .. list-table:: Port budgets of the top (ps, maximum delay outside the block)
    :header-rows: 1
@@ -198,6 +232,17 @@ weaker driver or a heavier load takes time out of the budgets above, so such
 a port must be timed again against the top's Liberty view. The clock
 uncertainty is 25 ps for setup and 8 ps for hold, with 5% derates on cells
 and wires (10% on the SRAM).
+
+The Liberty views carry the derates in their setup and hold arcs, but
+their clock-to-output arcs are nominal. A chip-level run therefore derates
+the views' delay arcs by 5% (``set_timing_derate -cell_delay``, 0.95 early
+and 1.05 late) and leaves their check arcs alone. Without it the outputs on
+``clk_core`` came out 30 to 41 ps optimistic at SS and 17 to 23 ps at FF.
+The views are written with ``test_mode`` and ``scan_en`` free, so that they
+carry the shift arcs too. A case analysis on those pins at the level above
+does not reach the arcs inside a Liberty cell, and ``scan_out[35:32]``,
+which are held at 0 in ``func``, keep only their shift arcs there. Those
+four outputs need a false path in the chip's ``func`` constraints.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -120,7 +120,8 @@ chip-read-bad: $(filter $(HANDOFF_TOP)/%,$(CHIP_READ_INPUTS))
 	mkdir -p $$B/known_bound; cp $$B/good/timing_*.tsv $$B/known_bound/; \
 	expect known_bound "setup at SS: asynchronous inputs: .*outside the known" \
 	  compare $$B/known_bound $$S $$B/known_bound.toml; \
-	sed "s/Mean clock arrival at the top's own registers/Clock arrival/" $(CHIP_READ_NOTES) > $$B/notes.rst; \
+	sed -e "s/Mean clock arrival at the top's own registers/Clock arrival/" \
+	  -e "s/Clock arrival at the reference register/Clock arrival/" $(CHIP_READ_NOTES) > $$B/notes.rst; \
 	expect notes_table "$$B/notes.rst: no table" arrivals $$B/notes.rst $$B/notes; \
 	expect views_missing "input: $$B/views_missing/eumelanin_pfe_FF.lib is missing" \
 	  inputs $(subst $(CHIP_READ_VIEWS),$$B/views_missing,$(CHIP_READ_INPUTS)); \
