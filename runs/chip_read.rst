@@ -22,7 +22,8 @@ The read takes 3 s and the bad inputs 5 s on 4 threads. On release 1.0 the
 read fails on two faults, the abstract's obstructions at the lower edge and
 the reference of the port budgets in the notes. A third, the derate of the
 view's delay arcs, does not fail the read because the read applies it. All
-three are described below. The read has not been run on release 1.1.
+three are described below, and all three were put right for release 1.1,
+on whose views the read passes (section `Release 1.1`_).
 
 How the views are read
 ----------------------
@@ -377,3 +378,126 @@ Not checked
 * The timing of the routed top that showed the missing derate and the
   clipped copy of the LEF were one-off sessions on the release copies and
   are not part of the target.
+
+Release 1.1
+-----------
+
+For release 1.1 the top's rows and grid were moved inside the outline
+(*Top grid inside the outline*), the notes were given the table *Clock
+arrival at the reference register* with the arrivals of the rebuilt top's
+sign-off, and they now tell the chip team to derate the views' delay arcs
+by 5% and to false-path ``scan_out[35:32]`` in ``func``. The read's own
+constraints keep those four outputs timed, as a known difference, so that
+their arcs stay in sight.
+
+We ran ``make handoff THREADS=4`` on the rebuilt top of 2026-12-26, with
+the sign-off folder of its run of 11:31 (``CHIP_READ_SIGNOFF``), whose
+timing equals that of the whole run that followed on the same layout. The
+abstract passed every check, the detailed route included (727 nets, no
+violation). The timing view passed 22 checks:
+
+.. list-table:: Worst slack of each group, release 1.1 view against sign-off (ps)
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - View
+     - Sign-off
+     - Difference
+   * - Key inputs
+     - setup SS
+     - 60.6
+     - 64.7
+     - -4.1
+   * - Results
+     - setup SS
+     - 143.7
+     - 148.5
+     - -4.9
+   * - ``bist_run``
+     - setup SS
+     - 57.1
+     - 57.1
+     - 0.0
+   * - ``bist_done``, ``bist_fail``
+     - setup SS
+     - 118.5
+     - 122.3
+     - -3.8
+   * - ``scan_in[34:0]``
+     - setup SS
+     - 30.8
+     - 31.0
+     - -0.2
+   * - ``scan_out[31:0]``
+     - setup SS
+     - 88.7
+     - 84.5
+     - +4.1
+   * - ``scan_in[35]``
+     - setup SS
+     - 4,856.4
+     - 4,856.9
+     - -0.5
+   * - ``pm_off_ack``
+     - setup SS
+     - 4,742.2
+     - 4,745.1
+     - -2.8
+   * - Asynchronous inputs
+     - setup SS
+     - 747.6
+     - 329.8
+     - +417.7 (known)
+   * - Key inputs
+     - hold FF
+     - 31.7
+     - 29.5
+     - +2.3
+   * - Results
+     - hold FF
+     - 60.1
+     - 60.3
+     - -0.2
+   * - ``bist_run``
+     - hold FF
+     - 40.8
+     - 32.9
+     - +7.9 (known, extraction)
+   * - ``bist_done``, ``bist_fail``
+     - hold FF
+     - 110.4
+     - 113.3
+     - -2.8
+   * - ``scan_in[34:0]``
+     - hold FF
+     - 36.6
+     - 32.0
+     - +4.6
+   * - ``scan_out[31:0]``
+     - hold FF
+     - 80.3
+     - 82.2
+     - -1.9
+   * - ``scan_in[35]``
+     - hold FF
+     - 12.0
+     - 12.2
+     - -0.2
+   * - ``pm_off_ack``
+     - hold FF
+     - 83.1
+     - 81.8
+     - +1.3
+
+One group differs by more than 5 ps beyond the asynchronous inputs. The
+hold of ``bist_run`` at FF runs to ``u_ingress.in_valid`` through five
+repair buffers and a hold cell. Timed in one of our sessions with the
+sign-off's netlist, Liberty and constraints, that path has 39.6 ps of slack
+with the flow's SPEF, from which the view is written, and 32.9 ps with the
+sign-off's own parasitics. The difference is the extraction's, so it is
+listed in ``known_differences.toml`` with a bound of 8 ps. The clamped scan
+outputs, which differed by 6.5 ps for the same reason on release 1.0, now
+differ by 4.1 ps. ``make chip-read-bad`` passed again: every bad input
+failed with its own line. The clean-checkout runs of release 1.1 repeat
+the read (*Clean-checkout sign-off and release 1.1*).

@@ -49,8 +49,11 @@ the clocks, so the views carry the tree's insertion delay.
 The constraints are those of ``func`` without the input drivers
 (``constraints/eumelanin_pfe/views/views.sdc``), with ``test_mode`` and
 ``scan_en`` left free so that the test arcs are in the views too, as in the
-tile's views. The level above can hold both pins by case analysis in its own
-modes. The file is kept in a folder below ``constraints/eumelanin_pfe/``,
+tile's views. A case analysis on those pins at the level above does not
+reach the arcs inside the Liberty cell, so ``scan_out[35:32]``, which are
+held at 0 in ``func``, keep only their shift arcs there and need a false
+path in the chip's ``func`` constraints (*Chip-level read of the top's
+views*). The file is kept in a folder below ``constraints/eumelanin_pfe/``,
 because every layout stage of the top takes all SDC files of that folder as
 inputs, and one more file there would redo the top from synthesis.
 
