@@ -156,8 +156,11 @@ proc next_on_chain {net} {
           }
         }
       }
+      # A chain's last flop may also drive a functional output through
+      # buffers, reached at the same depth as the scan output
       foreach term [$net getBTerms] {
-        if {[$term getIoType] eq "OUTPUT"} { set port [$term getName] }
+        if {[$term getIoType] ne "OUTPUT"} continue
+        if {$port eq "" || [string match {scan_out\[*} [$term getName]]} { set port [$term getName] }
       }
     }
     if {$port ne ""} {
