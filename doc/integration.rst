@@ -2,7 +2,7 @@ Eumelanin-PFE integration notes
 ===============================
 
 Eumelanin-PFE is a hard macro of 423.36 x 211.68 um in the ASAP7 kit
-(*Clean-checkout sign-off and release 1.0*). It sits between the parser and
+(*Clean-checkout sign-off and release 1.1*). It sits between the parser and
 the capture DMA queue manager, takes one header key per cycle of
 ``clk_core`` (1.2 GHz) and returns the action record and the packet's tag 12
 cycles later. The block is bumped over its area on three nets. Tiles 4 to 7
@@ -13,13 +13,12 @@ These notes are for the team that places the block in the capture card's
 chip. The behaviour at the ports is specified in *Eumelanin-PFE interface*,
 and the floorplan, clocking and budgets are derived in *Eumelanin-PFE plan*.
 Figures name the run record behind them. The timing, clock, power and drop
-figures come from runs on the final layouts (tile of 2026-12-25 20:20, top
-of 2026-12-26 05:11).
+figures come from runs on the layouts of release 1.1.
 
 Both levels are signed off. A clean-checkout ``make signoff`` at commit
-``c520453`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
+``87213b7`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
 ``eumelanin_pfe``, and the release runs of both levels passed
-(*Clean-checkout sign-off and release 1.0*). No pending row remains at
+(*Clean-checkout sign-off and release 1.1*). No pending row remains at
 either level.
 
 Views and make targets
@@ -90,7 +89,8 @@ The targets that build these views and check them:
      - Result
    * - ``make handoff``
      - ``build/handoff/`` with both folders as above, each level's LEF and
-       Liberty checked against its netlist
+       Liberty checked against its netlist and its outline, and the top's
+       views read at the chip level (``build/handoff/chip_read/``)
    * - ``make gds``
      - both levels to GDS, with the tile's LEF, GDS and Liberty in
        ``build/pfe_tile/handoff/`` and the top's final views in
@@ -266,9 +266,9 @@ level into a two-flop synchronizer. Note that ``test_mode`` and ``scan_en``
 are held by case analysis in every mode, so no path from them is timed, and
 they should only change while the clocks are stopped.
 
-With these budgets the routed top meets setup by +22.7 ps at SS and hold by
-+12.3 ps at FF in ``func`` and ``func_swoff``, and setup by +1,941.7 ps at SS
-in ``shift`` (*Clean-checkout sign-off and release 1.0*). Timed flat over
+With these budgets the routed top meets setup by +31.0 ps at SS and hold by
++12.2 ps at FF in ``func`` and ``func_swoff``, and setup by +2,061.4 ps at SS
+in ``shift`` (*Clean-checkout sign-off and release 1.1*). Timed flat over
 both levels, the worst slacks over all modes are +15.3 ps of setup at SS and
 +6.8 ps of hold at FF, with every endpoint timed in every mode (*Flat timing
 check*, section Shift mode times every endpoint).
@@ -303,7 +303,7 @@ budgets count from the mean arrival at the tile's registers in the same way.
 
 Tile inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with
 4 fF. The routed tile meets setup by +21.4 ps at SS and hold by +6.5 ps at
-FF (*Clean-checkout sign-off and release 1.0*).
+FF (*Clean-checkout sign-off and release 1.1*).
 
 Clock insertion delay
 ---------------------
@@ -321,21 +321,22 @@ tree in the bottom strip.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 442.5 to 507.1
-     - 64.6
+     - 442.7 to 502.0
+     - 59.4
    * - FF
-     - 274.6 to 321.1
-     - 46.6
+     - 274.4 to 325.8
+     - 51.3
 
-These figures come from *Clock tree check*, section Both corners on the
-final layouts. They are flat over all 55,349 registers of both levels, with
-the 5% late derate, and leave the SRAM's clock pin out. The earliest
-register is in tile 1 at both corners. The latest is the result register at
-SS and a sideband register at FF.
+These figures come from the clock tree check of ``make checks`` on the
+release 1.1 layouts (*Clean-checkout sign-off and release 1.1*). They are
+flat over all 55,349 registers of both levels, with the 5% late derate, and
+leave the SRAM's clock pin out. The earliest register is in tile 5 at both
+corners, and the latest is a key-input register of the ingress at both.
 
-The port budgets count from the mean arrival at the top's own registers,
-which the sign-off gives at each corner. These are the figures to balance
-the MAC's launching and capturing registers against.
+The reference registers of the port budgets are those whose arrival lies
+nearest the mean arrival at the top's own registers, which the sign-off
+gives at each corner. The mean is the figure to balance the MAC's launching
+and capturing registers against.
 
 .. list-table:: Mean clock arrival at the top's own registers (ps)
    :header-rows: 1
@@ -345,27 +346,27 @@ the MAC's launching and capturing registers against.
      - ``clk_core`` port register furthest from the mean
      - ``clk_pm``
    * - SS
-     - 464.3
-     - 31.1
-     - 62.5
+     - 467.5
+     - 12.3
+     - 92.4
    * - TT
-     - 352.4
-     - 25.6
-     - 45.0
+     - 355.1
+     - 7.2
+     - 65.1
    * - FF
-     - 288.8
-     - 22.7
-     - 35.2
+     - 291.2
+     - 9.9
+     - 50.1
 
-The table is from *Clean-checkout sign-off and release 1.0*. The ``clk_pm``
+The table is from *Clean-checkout sign-off and release 1.1*. The ``clk_pm``
 port registers lie within 0.3 ps of their mean at every corner. No check
 reports the longest ``clk_pm`` insertion delay or its skew over all
 registers.
 
 A chip-level run that reads the top's Liberty view sees the tree as a
-``clk_core`` insertion delay of 492.0 ps at SS, 378.1 ps at TT and 313.4 ps
-at FF, taken at the smallest slew and load of each table (*Hand-off views of
-both levels*).
+``clk_core`` insertion delay of 478.1 ps at SS, 369.5 ps at TT and 310.3 ps
+at FF, and a ``clk_pm`` one of 64.3, 49.6 and 41.7 ps, taken at the smallest
+slew and load of each table (release 1.1 views).
 
 Resets
 ------
@@ -426,8 +427,8 @@ Rails, bumps and currents
    * - ``VDD``
      - the top's logic, the SRAM, tiles 0 to 3
      - 20
-     - 1.23% (7.77 mV)
-     - 1.88%
+     - 1.26% (7.91 mV)
+     - 1.90%
    * - ``VDD_SW``
      - tiles 4 to 7
      - 16
@@ -436,20 +437,20 @@ Rails, bumps and currents
    * - ``VSS``
      - all
      - 32
-     - 1.85% (11.6 mV)
+     - 1.85% (11.7 mV)
      - 2.68%
 
 The sign-off takes power and drop at SS (0.63 V) in mode ``func`` with all
 tiles on, over the sustained window of the workload run (one key a cycle,
 2,450.3 to 4,449.5 ns), which is the peak workload of the requirements. On
-that window the block draws 86.2 mW with its eight tiles, about 137 mA at
+that window the block draws 86.3 mW with its eight tiles, about 137 mA at
 0.63 V, all of which returns through ``VSS``. The sign-off's power report
 does not split by supply, but each tile counts in it with the 8.73 mW of
 its own run, so ``VDD_SW`` carries the four switched tiles, 34.9 mW (about
-55 mA), and ``VDD`` the rest, 51.3 mW (about 81 mA). The SRAM counts with its Liberty power plus 4 mW that
+55 mA), and ``VDD`` the rest, 51.4 mW (about 82 mA). The SRAM counts with its Liberty power plus 4 mW that
 the sign-off limits add, about 7.4 mW in all. Its model is typical-only, so
 that share is an estimate. The figures are from *Clean-checkout sign-off and
-release 1.0*.
+release 1.1*.
 
 Inside a tile the drop is 0.27% on ``VDD`` and 0.30% on ``VSS``. The limits
 are 2% in the top and 0.4% in a tile, which add up to 3% at 1.25 times the
@@ -652,14 +653,14 @@ The block has full scan with 36 chains, each on one clock. Scan flops have
    * - 32, 33, 34
      - the top's chains
      - ``clk_core``
-     - 589, 589, 587
+     - 588, 588, 589
    * - 35
      - power sequencer and its synchronizers' outputs
      - ``clk_pm``
      - 13
 
 The lengths are those that the scan shift check traced on the final layouts
-(*Clean-checkout sign-off and release 1.0*).
+(*Clean-checkout sign-off and release 1.1*).
 
 To shift, ``test_mode`` and ``scan_en`` are held high and the chains are
 clocked at up to 200 MHz. ``test_mode`` opens the clamps, so the chains of
@@ -671,11 +672,11 @@ tiles' reset from the core reset alone. Because the clamps are open,
 The scan shift check shifted a pattern through every chain of the final
 layouts in the simulator, the ``clk_core`` chains with ``clk_pm`` stopped and
 then chain 35 with ``clk_core`` stopped (*Scan shift check*, and
-*Clean-checkout sign-off and release 1.0*). That simulation has zero delays.
+*Clean-checkout sign-off and release 1.1*). That simulation has zero delays.
 The shift timing comes from the flat timing check, which in mode ``shift``
 times every endpoint, the functional paths at the shift clocks included. It
-gives setup +1,913.7 ps at SS and hold +6.8 ps at FF (*Flat timing check*,
-section Shift mode times every endpoint). Capture is neither simulated nor
+gives setup +1,832.1 ps at SS and hold +6.8 ps at FF on the release 1.1
+layouts (*Clean-checkout sign-off and release 1.1*). Capture is neither simulated nor
 timed as a separate mode, and we deliver no test patterns or fault
 coverage. The SRAM is covered by its memory test.
 
@@ -714,7 +715,7 @@ The action table has a March C- test (1,280 operations over 128 words).
 
 A March takes 1,293 to 1,300 cycles from ``bist_run`` rising to
 ``bist_done``, about 1.08 us at most at 1.2 GHz. The testbench measured
-1,293 cycles (*Clean-checkout sign-off and release 1.0*). The default
+1,293 cycles (*Clean-checkout sign-off and release 1.1*). The default
 action, the tiles and the power state are untouched, so filters that are
 still enabled return all-zero actions (drop) until their entries are written
 again. A core reset ends a March at once and clears ``bist_done`` and

@@ -27,17 +27,23 @@ Levels
      - Notes
    * - Top
      - ``eumelanin_pfe``
-     - 12,657 cells of its own when routed (*Clean-checkout sign-off and
-       release 1.0*)
+     - 12,979 cells of its own when routed (*Clean-checkout sign-off and
+       release 1.1*)
      - key ingress, configuration decode, match alignment and clamps,
        gather, priority encode, action table, BIST, power sequencer
    * - Partition
      - ``pfe_tile`` (``u_tile0`` to ``u_tile7``)
-     - 20,590 cells each when routed (*Tile sign-off, whole runs*)
+     - 20,590 cells each when routed (*Clean-checkout sign-off and
+       release 1.1*)
      - ``N_CMP`` comparators (40), 32 product terms, 16 filters
 
 The top is synthesized with the tile as a black box and timed against the
 tile's own timing views. The tile is hardened once and placed eight times.
+A routed cell count is the sign-off's placed cells: every standard cell of
+the layout except the fill (filler cells and the decap cells that the fill
+step places) and the taps and end caps. It includes the clock tree, the
+repair buffers and the hold cells, and no decap is placed other than as
+fill. Both levels together hold 8 x 20,590 + 12,979 = 177,699 routed cells.
 
 Pipeline
 --------

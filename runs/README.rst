@@ -17,11 +17,12 @@ violations or the sign-off deck's markers, and the Area cell whether it gives
 cell area or utilization.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command recorded
-with ``--record`` for both levels. The top's come from its third whole run
-(*Top sign-off, whole run*) and the tile's from its run on the sharper bench
-(*Tile sign-off, whole runs*), and the power of both from the runs over the
-workload's sustained window (*Static drop over both levels*). The
-clean-checkout sign-off matched every recorded figure.
+with ``--record`` for both levels. The top's come from its whole run on the
+rebuilt grid (*Top grid inside the outline*) and the tile's from its run on
+the sharper bench (*Tile sign-off, whole runs*), with the tile's power from
+its run over the workload's sustained window (*Static drop over both
+levels*). The clean-checkout sign-off of release 1.1 matched every recorded
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -536,3 +537,65 @@ clean-checkout sign-off matched every recorded figure.
      - a white-box check of the tiles' ``match`` caught 100 but the sign-off
        refuses it; 93, 95 and 104 equivalent under the interface; figures
        unchanged
+   * - *Top grid inside the outline*, builds 1 to 4
+     - top
+     - whole and partial sign-off
+     - +31.0
+     - 0.0
+     - +12.2
+     - not recorded
+     - 0 deck markers
+     - die 89,617 um2
+     - rows and grid inside the die; builds 2 and 3 failed on the drop at
+       the SRAM and a clock slew at TT, build 4 ``SIGNOFF PASS``, 86.3 mW
+   * - *Chip-level read of the top's views*
+     - top
+     - hand-off views
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 0 router violations
+     - n/a
+     - release 1.0 views fail (obstructions, budget reference); release
+       1.1 views pass, every group within 5 ps or a listed cause
+   * - *Clean-checkout sign-off and release 1.1*, ``make signoff``
+     - tile
+     - whole sign-off, lock included
+     - +21.4
+     - 0.0
+     - +6.5
+     - not recorded
+     - 0 deck markers
+     - die 7,372 um2
+     - ``SIGNOFF PASS``, 8.73 mW, drop 0.30%; control mutants 18 of 20
+   * - *Clean-checkout sign-off and release 1.1*, ``make signoff``
+     - top
+     - whole sign-off and own checks, lock included
+     - +31.0
+     - 0.0
+     - +12.2
+     - not recorded
+     - 0 deck markers
+     - die 89,617 um2
+     - ``SIGNOFF PASS``, 86.3 mW, drop 1.85%; every own check passes
+   * - *Clean-checkout sign-off and release 1.1*, release runs
+     - both
+     - release sign-off
+     - +21.4 tile, +31.0 top
+     - 0.0
+     - +6.5 tile, +12.2 top
+     - not recorded
+     - 0 deck markers
+     - as above
+     - ``SIGNOFF PASS`` at both levels
+   * - *Clean-checkout sign-off and release 1.1*, DRC draws
+     - both
+     - ``drc`` group, seeds 1 to 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 deck markers in each draw
+     - n/a
+     - five draws cover 536 of 946 top windows and 71 of 81 tile windows

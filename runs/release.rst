@@ -41,7 +41,7 @@ and passed at both levels (19 and 20 items).
      - 1.23% ``VDD``, 1.12% ``VDD_SW``, 1.85% ``VSS`` (2.0%)
    * - Cells, routed
      - 20,590
-     - 12,657 of its own, 137,430 over both levels
+     - 12,657 of its own, 177,377 over both levels
    * - Die
      - 7,372 um2 (goal 7,400)
      - 89,617 um2 (goal 90,000), 68.2% utilization
@@ -60,6 +60,47 @@ and passed at both levels (19 and 20 items).
    * - Results a cycle, latency, March
      - 1.0, 12 cycles, 1,293 cycles
      - 1.0, 12 cycles, 1,293 cycles
+
+A routed cell count is the sign-off's placed cells: every standard cell of
+the routed layout except the fill (filler cells and the decap cells that the
+fill step places) and the taps and end caps. It includes the clock tree,
+the repair buffers and the hold cells, and no decap is placed other than as
+fill. Over both levels that makes 8 x 20,590 + 12,657 = 177,377 cells. This
+record first gave 137,430 there, which is the sign-off's figure
+``all_levels_cells``: the synthesized cells of both levels without buffers
+and ties (8 x 16,649 + 4,238), not routed cells.
+
+The worst paths of these runs, from the ``slack`` items of the sign-off
+reports (a path that ties in several modes is named once):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Start
+     - End
+     - Slack
+     - Mode, corner
+   * - ``pfe_tile``, setup
+     - ``g_cmp[1].u_cmp.s1_field[2]``
+     - ``s2_hits[1]`` (D)
+     - +21.4 ps
+     - ``func``, SS
+   * - ``pfe_tile``, hold
+     - ``s2_hits[21]``
+     - ``g_cmp[21].u_cmp.hi[6]`` (SI)
+     - +6.5 ps
+     - ``func`` and ``shift``, FF
+   * - ``eumelanin_pfe``, setup
+     - ``scan_in[8]``
+     - ``u_tile2/scan_in[0]``
+     - +22.7 ps
+     - ``func`` and ``func_swoff``, SS
+   * - ``eumelanin_pfe``, hold
+     - ``scan_in[35]``
+     - ``u_power.u_pgood_sync.first_stage`` (SI)
+     - +12.3 ps
+     - every mode, FF
 
 Our own checks
 --------------
