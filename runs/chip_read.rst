@@ -12,11 +12,12 @@ exit code. ``make chip-read-bad`` runs each check once on a bad input.
 We ran both on the views of release 1.0 (commit ``c520453``), because the top
 was being rebuilt in the same tree. The views are copies of its hand-off
 folder, and the sign-off folder is a copy of the clean-checkout run of that
-release::
+release (``release10/`` below stands for the folder of those copies, outside
+the repository)::
 
-    V="CHIP_READ_VIEWS=/var/cache/top10/eumelanin_pfe CHIP_READ_SIGNOFF=/var/cache/top10/signoff_top"
-    make chip-read THREADS=4 $V CHIP_READ=/var/cache/chipread-dev/read
-    make chip-read-bad THREADS=4 $V CHIP_READ=/var/cache/chipread-dev/read
+    V="CHIP_READ_VIEWS=release10/eumelanin_pfe CHIP_READ_SIGNOFF=release10/signoff_eumelanin_pfe"
+    make chip-read THREADS=4 $V CHIP_READ=release10/read
+    make chip-read-bad THREADS=4 $V CHIP_READ=release10/read
 
 The read takes 3 s and the bad inputs 5 s on 4 threads. On release 1.0 the
 read fails on two faults, the abstract's obstructions at the lower edge and
