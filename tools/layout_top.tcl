@@ -6,6 +6,15 @@ proc tree_skew_options {skew} {
   list -max_skew $skew
 }
 
+# Options of every hold repair. The repair keeps slack in hand by default
+# at ends that already meet the hold margin, and so pads them too: on the
+# global routes of release 1.1 it found 52 ends under the margin and
+# inserted 1,285 hold cells, 468 of them on key inputs that had 6.9 ps or
+# more over it. With this option only the ends under the margin are padded.
+proc hold_repair_options {} {
+  list -hold_missed_only
+}
+
 # Opens, dead ends and loops in the routed metal; returns their count
 proc wiring_faults {} {
   check_wiring
