@@ -210,6 +210,18 @@ $(addprefix input-hold-,$(INPUT_HOLD_RUNS)): input-hold-%: check-parasitics
 	@$(call sta_env,$(subst .,,$(suffix $*))) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
 	  $(STA) scripts/input_hold.tcl > $(HOLD)/$*.log 2>&1 || true
 
+# Terms of the hold requirement of each group's worst and median end, on
+# the top after the clock tree and before hold repair, from the groups of
+# the hold-cell list. A report, like hold-cells.
+.PHONY: hold-terms
+hold-terms: $(HOLD)/hold_cells.tsv
+	$(TOP_ENV) STAGE=4_1_cts.odb HOLD_LIST=$(HOLD)/hold_cells.tsv HOLD_TERMS=$(HOLD)/hold_terms.tsv \
+	  $(PNR) scripts/hold_terms.tcl > $(HOLD)/hold_terms.log 2>&1 || { tail -20 $(HOLD)/hold_terms.log; exit 1; }
+	@column -t -s "$$(printf '\t')" $(HOLD)/hold_terms.tsv
+
+$(HOLD)/hold_cells.tsv:
+	$(MAKE) hold-cells
+
 hold-cells: $(addprefix input-hold-,$(INPUT_HOLD_RUNS))
 	python3 scripts/hold_cells.py --models $(CELL_MODELS) --macro-lef $(TOP_TILE_LEF) --macro-lef $(PLATFORM_LEF) \
 	  --list $(HOLD)/hold_cells.tsv $(CHECK_TOP_NETLIST)

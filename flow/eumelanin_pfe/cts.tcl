@@ -332,11 +332,31 @@ estimate_parasitics -placement
 # them a little earlier. The tiles lead because their outputs (matches and
 # scan_out, through the clamps) cross the channel within the half period of
 # their budget, while the top's paths into the tiles start at registers
-# beside them. Delay buffers go in front of a tap by what all of its groups
+# beside them. The groups of key registers lead too, and set no target
+# (see below). Delay buffers go in front of a tap by what all of its groups
 # lack, then in front of each group's head by what it still lacks. The
 # targets stay at the first round's, so that no overshoot raises them.
 set tile_delay [tile_insertion_delay]
 set heads [concat $gates $free_buffers]
+
+# Registers that capture a key input, found from the key ports through
+# buffers in the database
+set key_registers {}
+foreach port [get_ports {key_valid key_cfg key_tag[*] key_data[*]}] {
+  set open [list [[$block findBTerm [get_full_name $port]] getNet]]
+  while {[llength $open]} {
+    set open [lassign $open net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend open [[$load findITerm Y] getNet]
+      } elseif {[$load findITerm CLK] ne "NULL"} {
+        dict set key_registers [get_full_name [get_cells [$load getName]]] 1
+      }
+    }
+  }
+}
 set head_of {}
 set tap_of {}
 foreach inst $heads {
@@ -361,6 +381,31 @@ foreach inst $heads {
   }
   dict set tap_of $inst $driver
 }
+
+# Heads whose registers all capture key inputs lead the others by
+# clock_key_lead. Their hold requirement counts from the reference
+# register's early arrival to their own late arrival, so a later key
+# register needs hold cells on every bit.
+set lead_of {}
+dict for {inst pins} $head_of {
+  set keys 0
+  foreach pin $pins {
+    if {[dict exists $key_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      incr keys
+    }
+  }
+  dict set lead_of $inst [expr {$keys == [llength $pins] ? $clock_key_lead : 0}]
+}
+foreach inst $tile_drivers {
+  dict set lead_of $inst $clock_tile_lead
+}
+set key_heads {}
+dict for {inst pins} $head_of {
+  if {[dict get $lead_of $inst]} {
+    lappend key_heads "[$inst getName] ([llength $pins])"
+  }
+}
+puts "key-register heads, leading by $clock_key_lead ps: [join $key_heads {, }]"
 set delay_count 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set arrival {}
@@ -372,8 +417,12 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     dict set arrival $inst [expr {[clock_arrival [get_pins [get_full_name $tile]/clk_core]] + $tile_delay}]
   }
   if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[lmap {inst value} $arrival { expr {$inst in $tile_drivers ? $value + $clock_tile_lead : $value} }]]
-    puts [format "balance target: registers %.1f ps, tiles %.1f ps" $target [expr {$target - $clock_tile_lead}]]
+    # The key registers set no target: they take what the others leave
+    set target [tcl::mathfunc::max {*}[lmap {inst value} $arrival {
+      expr {[dict get $lead_of $inst] == $clock_key_lead && $inst ni $tile_drivers ? 0 : $value + [dict get $lead_of $inst]}
+    }]]
+    puts [format "balance target: registers %.1f ps, key registers %.1f ps, tiles %.1f ps" $target \
+      [expr {$target - $clock_key_lead}] [expr {$target - $clock_tile_lead}]]
     foreach {inst value} [lrange [lsort -stride 2 -index 1 -real -decreasing $arrival] 0 9] {
       puts [format "  %-40s %.1f ps" [$inst getName] $value]
     }
@@ -383,21 +432,21 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set least Inf
     dict for {inst tap_above} $tap_of {
       if {$tap_above eq $tap} {
-        set least [expr {min($least, $target - [dict get $arrival $inst])}]
+        set least [expr {min($least, $target - [dict get $lead_of $inst] - [dict get $arrival $inst])}]
       }
     }
     if {$least > $clock_balance_tolerance} {
       lappend pads [$tap findITerm A]
     } else {
       dict for {inst tap_above} $tap_of {
-        if {$tap_above eq $tap && $target - [dict get $arrival $inst] > $clock_balance_tolerance} {
+        if {$tap_above eq $tap && $target - [dict get $lead_of $inst] - [dict get $arrival $inst] > $clock_balance_tolerance} {
           lappend pads [$inst findITerm [expr {$inst in $gates ? "CLK" : "A"}]]
         }
       }
     }
   }
   foreach inst $tile_drivers {
-    if {$target - $clock_tile_lead - [dict get $arrival $inst] > $clock_balance_tolerance} {
+    if {$target - [dict get $lead_of $inst] - [dict get $arrival $inst] > $clock_balance_tolerance} {
       lappend pads [$inst findITerm A]
     }
   }

@@ -28,7 +28,7 @@ if {[worst_slack -max] < 0} {
 # removal. Every key bit needs some 60 ps at SS, so the kit's delay cells
 # are freed for this step, and the buffer cap is raised.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
 set_dont_use $hold_cells
 detailed_placement
 check_placement

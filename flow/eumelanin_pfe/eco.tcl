@@ -14,7 +14,7 @@ extract_routed $platform/rcx_patterns.rules
 report_corners $reports/5_3_before.txt
 
 unset_dont_use $hold_cells
-repair_routed $eco_setup_margin $eco_hold_margin [list -max_buffer_percent $hold_buffer_percent] -case_ports
+repair_routed $eco_setup_margin $eco_hold_margin [list -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]] -case_ports
 set_dont_use $hold_cells
 global_connect
 keep_cells_on_vdd

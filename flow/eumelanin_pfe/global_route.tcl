@@ -17,7 +17,7 @@ report_corners
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
 set_dont_use $hold_cells
 
 # Test nets: one more repair of their slew, with a margin for the detailed

@@ -95,18 +95,28 @@ set clock_leaf_skew 20
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_balance_rounds 12
 set clock_balance_tolerance 10
-set clock_tile_lead 25
+# The tiles lead the top's registers by 10 ps (25 ps until release 1.1),
+# and the registers that capture the key inputs lead them by 35 ps, both at
+# SS. A key bit's hold check sets the reference register's early arrival
+# against the key register's late one, so the key registers' lead takes
+# about 25 ps off each bit's hold need at FF. The mean of the top's
+# registers, which the port budgets count from, moves earlier with them,
+# and the key registers stay within 32 ps of it, inside the sign-off's 5%
+# (41.7 ps) for registers on port paths. The smaller tile lead brings the
+# flat mean over both levels, which the tiles' registers set, close to the
+# top's own. See the plan, section Hold of the key inputs.
+set clock_tile_lead 10
+set clock_key_lead 35
 
 # Repair after the tree (ps)
 # Hold is repaired to 10 ps, since the SRAM's pins and the tile boundary
 # lose some of it again once the wires are extracted. The inputs on
-# clk_core get 20 ps more: flat timing of both levels counts their budget
-# from the mean clock arrival over every register, which comes about 13 ps
-# before the mean over the top's own registers that the top is timed
-# against.
+# clk_core get input_hold_pad more, for flat timing of both levels, which
+# counts their budget from a reference register among the tiles' (see the
+# plan, section Hold of the key inputs).
 set setup_margin 5
 set hold_margin 10
-set input_hold_pad 20
+set input_hold_pad 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 80
 
@@ -117,8 +127,12 @@ set route_setup_reach 17
 set test_net_slew_margin 15
 
 # ECO on the routed database (ps)
+# Hold is repaired to 12 ps on the extracted wires. The top's sign-off
+# requires 8 ps at FF, and its own extraction read ends that the ECO had
+# left at 10 ps up to 2.6 ps lower. With no slack kept in hand above the
+# margin, the ECO's margin is what the sign-off sees.
 set eco_setup_margin 3
-set eco_hold_margin 5
+set eco_hold_margin 12
 
 # Fill
 # Decaps first, so that the top's wide free rows take ten times fewer cells
