@@ -4,19 +4,19 @@ eumelanin_pfe,bench_march_cycles,1293
 eumelanin_pfe,bench_results_per_cycle,1
 eumelanin_pfe,bench_sustained_from_ns,2450.3
 eumelanin_pfe,bench_sustained_to_ns,4449.5
-eumelanin_pfe,cell_area_um2,1536.32
+eumelanin_pfe,cell_area_um2,1407.48
 eumelanin_pfe,core_area_um2,89159.6
 eumelanin_pfe,die_area_um2,89616.8
 eumelanin_pfe,excepted_endpoints,46
 eumelanin_pfe,exceptions,15
-eumelanin_pfe,hold_slack_ns,0.012196
+eumelanin_pfe,hold_slack_ns,0.010118
 eumelanin_pfe,max_delays_ns,15.8333
 eumelanin_pfe,period_ns,0.8333
-eumelanin_pfe,power_mw,86.3414
-eumelanin_pfe,setup_slack_ns,0.031017
+eumelanin_pfe,power_mw,86.1497
+eumelanin_pfe,setup_slack_ns,0.043828
 eumelanin_pfe,synth_cells,4244
 eumelanin_pfe,timed_endpoints,23998
-eumelanin_pfe,wire_length_um,200095
+eumelanin_pfe,wire_length_um,199018
 pfe_tile,bench_latency_cycles,12
 pfe_tile,bench_march_cycles,1293
 pfe_tile,bench_results_per_cycle,1
