@@ -145,7 +145,7 @@ delay is 0.
 
 A chip-level run with an ideal clock at the block's clock pins refers the
 budgets to that pin with the arrivals below: at SS the key's maximum input
-delay is 503.9 + 330 ps, and at FF its minimum input delay is 269.1 ps. An
+delay is 472.7 + 330 ps, and at FF its minimum input delay is 256.6 ps. An
 output's maximum delay becomes the budget less the late arrival, and its
 minimum delay the early arrival negated. ``make chip-read`` reads the table
 from this section and times the views so (*Chip-level read of the top's
@@ -160,18 +160,22 @@ views*).
      - ``clk_pm`` early
      - ``clk_pm`` late
    * - SS
-     - 431.0
-     - 503.9
-     - 85.5
-     - 99.1
+     - 407.5
+     - 472.7
+     - 86.0
+     - 99.7
    * - FF
-     - 269.1
-     - 313.4
-     - 46.2
-     - 53.3
+     - 256.6
+     - 296.3
+     - 46.5
+     - 53.6
 
-The arrivals are those of the routed top of release 1.1 in its own
-sign-off. The late arrivals at SS and FF appear in the sign-off's setup
+The arrivals are those of the routed top of release 1.2 in its own
+sign-off (*Top hold cells at their cause*). The reference registers there
+are ``u_gather.gathered[111]`` at SS and ``u_align.column0_edge8[4]`` at FF
+for ``clk_core``, and ``u_power.state[2]`` at SS and
+``u_power.u_off_req_sync.first_stage`` at FF for ``clk_pm``; the sign-off
+picks them in each corner on its own. The late arrivals at SS and FF appear in the sign-off's setup
 reports, and the early ones come from our own timing of the same netlist
 with the sign-off's parasitics and constraints.
 
@@ -321,17 +325,21 @@ tree in the bottom strip.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 442.7 to 502.0
-     - 59.4
+     - 425.4 to 492.0
+     - 66.6
    * - FF
-     - 274.4 to 325.8
-     - 51.3
+     - 267.4 to 325.4
+     - 58.0
 
 These figures come from the clock tree check of ``make checks`` on the
-release 1.1 layouts (*Clean-checkout sign-off and release 1.1*). They are
-flat over all 55,349 registers of both levels, with the 5% late derate, and
-leave the SRAM's clock pin out. The earliest register is in tile 5 at both
-corners, and the latest is a key-input register of the ingress at both.
+release 1.2 layouts (*Top hold cells at their cause*). They are flat over
+all 55,349 registers of both levels, with the 5% late derate, and leave the
+SRAM's clock pin out. The earliest register is a key register of the input
+stage (``u_ingress.in_tag[4]``) at both corners, and the latest is
+``u_ingress.settle_count[0]`` at both. The registers that capture the key
+get their clock 35 ps (at SS) before the top's other registers, so that the
+key's minimum input delay of 0 needs less hold padding inside the block;
+they stay within 32 ps of the mean that the budgets count from.
 
 The reference registers of the port budgets are those whose arrival lies
 nearest the mean arrival at the top's own registers, which the sign-off
@@ -346,20 +354,23 @@ and capturing registers against.
      - ``clk_core`` port register furthest from the mean
      - ``clk_pm``
    * - SS
-     - 467.5
-     - 12.3
-     - 92.4
+     - 440.3
+     - 32.1
+     - 93.0
    * - TT
-     - 355.1
-     - 7.2
-     - 65.1
+     - 335.7
+     - 24.8
+     - 65.5
    * - FF
-     - 291.2
-     - 9.9
-     - 50.1
+     - 276.5
+     - 23.6
+     - 50.4
 
-The table is from *Clean-checkout sign-off and release 1.1*. The ``clk_pm``
-port registers lie within 0.3 ps of their mean at every corner. No check
+The table is from the top's whole sign-off run of release 1.2 (*Top hold
+cells at their cause*). The ``clk_core`` port register furthest from the
+mean is ``u_ingress.in_tag[4]`` at SS and TT and ``u_align.iso_column2`` at
+FF. The ``clk_pm`` port registers lie within 0.9 ps of their mean at every
+corner. No check
 reports the longest ``clk_pm`` insertion delay or its skew over all
 registers.
 

@@ -245,6 +245,57 @@ word's clock gate, then a buffer to meet the 60 ps clock-pin slew) and about
 300 ps for the top tree. Skew must stay within 100 ps over every register of
 both levels.
 
+Hold of the key inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+An input's minimum delay is 0 at the reference register, the top register
+whose clock arrival lies nearest the mean. A key bit's hold check then sets
+the reference register's early clock arrival against the key register's
+late one, each with its 5% derate and no common-path credit, plus the 8 ps
+uncertainty and the register's hold time, less the bit's own path from the
+port (an input buffer, about 13 ps at FF). On the release 1.1 tree that
+left every key bit 36 to 40 ps short at FF before repair (*Top hold cells at
+their cause*, section The hold budget of a key bit). The layout therefore:
+
+* clocks the registers that capture a key input 35 ps (at SS) before the
+  other top registers. The tree script finds them from the key ports
+  through buffers, and the clock gates whose registers are all key registers
+  get a target of their own. At FF they move about 22 ps. The mean, which
+  holds them, moves with them, and they stay within 32 ps of it, inside the
+  sign-off's 5% of the period (41.7 ps) for registers on port paths. Setup
+  of the key inputs (330 ps budget) and of the stage after the input
+  register (into the tiles) have room for it;
+* lets the tiles lead the top's registers by 10 ps at SS, down from 25 ps.
+  Flat timing of both levels counts the input budgets from a reference
+  register among the tiles' 53,584, since they set the flat mean. With the
+  25 ps lead and the key registers leading, that register's early arrival
+  lay 21.7 ps before the top's reference's at FF, and the key inputs missed
+  flat hold by 1.5 ps. With 10 ps the two lay 1.1 ps apart. The tiles' scan
+  outputs into the ``scan_out`` ports lose that setup, and the sign-off's
+  setup at SS stayed above 40 ps;
+* repairs hold only at ends under the margin. The repair otherwise keeps
+  slack in hand at ends that meet the margin too, and in release 1.1 it put
+  1,285 cells on the global routes for 52 ends that missed;
+* pads the key and test inputs' minimum delay by 5 ps (``input_hold_pad``,
+  20 ps before) in the repair steps alone, for flat timing. The repair gives
+  the key bits its margin plus the pad, and flat timing reads them that much
+  less the 1.1 ps between the two references: about 14 ps, over the 10 ps
+  that the repair aims at everywhere;
+* repairs hold to 10 ps after the tree and on the global routes
+  (``hold_margin``), and to 12 ps in the routed ECO (``eco_hold_margin``,
+  5 ps before). With nothing kept in hand the ECO's margin is what the
+  sign-off sees. It needs 8 ps at FF, and its own extraction read ends that
+  the ECO had left at 10 ps up to 2.6 ps lower.
+
+The job's own targets, measured with ``make hold-cells`` and the sign-off on
+the rebuilt layout (release 1.1 in brackets): at most 779 hold cells on the
+key inputs (1,558), aiming at one a bit (546); at most 1,870 hold cells in the
+top (2,807); fewer routed cells, less standard-cell area and less power of the
+top's own. None of these is a sign-off limit. The margins that stay are the
+top's setup of 25 ps at SS and hold of 8 ps at FF in every mode, flat timing
+of 10 ps setup and 5 ps hold, flat key-input hold of 10 ps at FF, skew over
+both levels of 90 ps and insertion of 560 ps at SS, and the drop limits.
+
 Timing budget
 -------------
 
