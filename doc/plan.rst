@@ -270,17 +270,17 @@ their cause*, section The hold budget of a key bit). The layout therefore:
   register among the tiles' 53,584, since they set the flat mean. With the
   25 ps lead and the key registers leading, that register's early arrival
   lay 21.7 ps before the top's reference's at FF, and the key inputs missed
-  flat hold by 1.5 ps. With 10 ps the two lay 1.1 ps apart. The tiles' scan
-  outputs into the ``scan_out`` ports lose that setup, and the sign-off's
-  setup at SS stayed above 40 ps;
+  flat hold by 1.5 ps. With 10 ps the two lie 1.0 ps apart on the built
+  layout. The tiles' scan outputs into the ``scan_out`` ports lose that
+  setup, and the sign-off's setup at SS is 43.8 ps;
 * repairs hold only at ends under the margin. The repair otherwise keeps
   slack in hand at ends that meet the margin too, and in release 1.1 it put
   1,285 cells on the global routes for 52 ends that missed;
 * pads the key and test inputs' minimum delay by 5 ps (``input_hold_pad``,
   20 ps before) in the repair steps alone, for flat timing. The repair gives
   the key bits its margin plus the pad, and flat timing reads them that much
-  less the 1.1 ps between the two references: about 14 ps, over the 10 ps
-  that the repair aims at everywhere;
+  less the 1.0 ps between the two references: 16.1 ps on the built layout,
+  over the 10 ps that the repair aims at everywhere;
 * repairs hold to 10 ps after the tree and on the global routes
   (``hold_margin``), and to 12 ps in the routed ECO (``eco_hold_margin``,
   5 ps before). With nothing kept in hand the ECO's margin is what the
