@@ -375,9 +375,9 @@ reports the longest ``clk_pm`` insertion delay or its skew over all
 registers.
 
 A chip-level run that reads the top's Liberty view sees the tree as a
-``clk_core`` insertion delay of 478.1 ps at SS, 369.5 ps at TT and 310.3 ps
-at FF, and a ``clk_pm`` one of 64.3, 49.6 and 41.7 ps, taken at the smallest
-slew and load of each table (release 1.1 views).
+``clk_core`` insertion delay of 468.6 ps at SS, 368.4 ps at TT and 310.0 ps
+at FF, and a ``clk_pm`` one of 64.6, 49.9 and 41.7 ps, taken at the smallest
+slew and load of each table (release 1.2 views).
 
 Resets
 ------

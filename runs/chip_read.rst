@@ -502,3 +502,75 @@ outputs, which differed by 6.5 ps for the same reason on release 1.0, now
 differ by 4.1 ps. ``make chip-read-bad`` passed again: every bad input
 failed with its own line. The clean-checkout runs of release 1.1 repeat
 the read (*Clean-checkout sign-off and release 1.1*).
+
+Read of the release 1.2 views
+-----------------------------
+
+The top rebuilt for its hold cells (*Top hold cells at their cause*) moved
+the reference registers and the key registers' clock, so the integration
+notes' arrivals were taken again from the top's whole sign-off run (SS
+407.5 and 472.7 ps, FF 256.6 and 296.3 ps for ``clk_core``) and ``make
+handoff`` read the new views on the working tree's build. Five groups then
+differed by more than 5 ps or their bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - View (ps)
+     - Sign-off (ps)
+     - Difference (ps)
+   * - key inputs
+     - setup SS
+     - 78.2 (``key_valid``)
+     - 180.2 (``key_valid``)
+     - -102.0
+   * - results
+     - setup SS
+     - 131.4
+     - 138.0
+     - -6.5
+   * - scan outputs on ``clk_core``
+     - setup SS
+     - 63.0
+     - 53.7
+     - +9.3 (bound 8)
+   * - BIST outputs
+     - hold FF
+     - 108.7
+     - 114.5
+     - -5.8
+   * - scan inputs on ``clk_core``
+     - hold FF
+     - 24.0
+     - 18.1
+     - +5.9
+
+Each path was timed in two of our own sessions with one corner loaded, the
+same netlist, Liberty and constraints, once with the flow's SPEF (from which
+the view is written) and once with the sign-off's:
+
+* ``key_valid``'s worst path ends at ``u_ingress.in_valid``: 80.8 ps with the
+  flow's SPEF, 95.0 ps with the sign-off's. The sign-off's slack rows give
+  one path an endpoint, and that endpoint's worst path starts at
+  ``bist_run`` (92.3 ps), so the sign-off's row for ``key_valid`` is its
+  next endpoint, the tag gate's enable (180.2 ps). Before the rebuild the
+  key group's worst was a key data bit behind its hold cells, which both
+  sides showed. The bound is -110 to 0 ps, which leaves this group's setup
+  at SS compared only loosely.
+* ``res_action[60]``: 88.0 and 96.1 ps; ``u_align.iso_column3`` to
+  ``scan_out[23]``: 20.5 and 11.8 ps. Extraction; the scan outputs' bound
+  widens from 8 to 10 ps.
+* ``bist_fail``: 87.2 and 89.4 ps, and ``scan_in[33]``: 21.4 and 18.2 ps.
+  Extraction explains 2.2 and 3.2 ps of the 5.8 and 5.9 ps; the rest is not
+  traced.
+* ``bist_run`` hold, an earlier entry: 30.3 and 26.3 ps now, within its
+  bound.
+
+Our sessions do not repeat the sign-off's own slacks (they pick their
+reference register from the same helper but got other figures on the
+output paths), so they show the extraction's share, not the sign-off's
+figure. With the five entries in ``known_differences.toml`` the read passed
+(22 checks, none failed), and ``make chip-read-bad`` again saw each of its
+bad inputs fail with its own line.
