@@ -599,3 +599,35 @@ figure.
      - 0 deck markers in each draw
      - n/a
      - five draws cover 536 of 946 top windows and 71 of 81 tile windows
+   * - *Top hold cells at their cause*, trials A to H
+     - top
+     - global route, routed, ``slack`` and ``clocks`` groups
+     - +35.3 to +51.2
+     - 0.0
+     - +5.4 to +9.4
+     - 0 (global route)
+     - n/a
+     - n/a
+     - hold cells 963 to 1,548 (2,807 before); trial G failed flat key-input hold
+       by 1.5 ps; trial D with the ECO margin of H taken
+   * - *Top hold cells at their cause*, built layout
+     - top
+     - whole sign-off (``--record``) and ``make checks``
+     - +43.8
+     - 0.0
+     - +10.1
+     - 0 (global route)
+     - 0 deck markers
+     - cell area 1,407.5 um2
+     - ``SIGNOFF PASS``; hold cells 1,056 (key inputs 670), 11,214 cells,
+       86.15 mW; every own check passes
+   * - *Chip-level read of the top's views*, release 1.2 views
+     - top
+     - hand-off views
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 0 router violations
+     - n/a
+     - five groups measured again and listed; 22 checks pass
