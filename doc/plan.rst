@@ -260,9 +260,12 @@ their cause*, section The hold budget of a key bit). The layout therefore:
 * clocks the registers that capture a key input 35 ps (at SS) before the
   other top registers. The tree script finds them from the key ports
   through buffers, and the clock gates whose registers are all key registers
-  get a target of their own. At FF they move about 22 ps. The mean, which
-  holds them, moves with them, and they stay within 32 ps of it, inside the
-  sign-off's 5% of the period (41.7 ps) for registers on port paths. Setup
+  get a target of their own. On the built layout their late arrival at FF
+  came 32.7 ps earlier than in release 1.1 and the reference register's
+  early arrival 17.4 ps earlier, so the worst key bit lacks 23.7 ps before
+  repair instead of 40.0. The mean, which holds them, moves with them, and
+  they stay within 32 ps of it, inside the sign-off's 5% of the period
+  (41.7 ps) for registers on port paths. Setup
   of the key inputs (330 ps budget) and of the stage after the input
   register (into the tiles) have room for it;
 * lets the tiles lead the top's registers by 10 ps at SS, down from 25 ps.

@@ -14,7 +14,7 @@ now covers it, passed in the top's whole run below).
 Hold cells are counted as *Hold cells of the routed top* counts them:
 ``scripts/hold_cells.py`` on the routed netlist, cells named ``hold*`` that
 the repair inserted. Input buffers that the repair resized to an ``HB``
-cell are not counted, as before (274 in release 1.1, 191 now); every port
+cell are not counted, as before (275 in release 1.1, 192 now); every port
 had its buffer already.
 
 The hold budget of a key bit
@@ -401,12 +401,16 @@ trial H. Then, on it:
 * ``make check-timing check-tree hold-cells`` and then ``make -j3 checks``
   passed, every check of the latter in 10 min 23 s.
 
-After the tree and before hold repair the key inputs now lack 15.1 ps at FF
-on the worst bit and 11.4 ps on the median one (40.0 and 36.4 before), with
-the reference register's early arrival at 292.2 ps and the key registers'
-late arrival at 307.4 and 305.4 ps (329.8 and 329.1 before). The other
-groups are as before; the credit for the shared path covers the tiles'
-smaller lead.
+After the tree and before hold repair (``make hold-terms`` on the built
+layout, with its own hold-cell list) the key inputs now lack 23.7 ps at FF
+on the worst bit and 20.0 ps on the median one (40.0 and 36.4 before). The
+key registers' late arrival came 32.7 ps earlier (297.1 against 329.8 ps on
+the worst bit), and the reference register's early arrival 17.4 ps earlier
+(273.2 against 290.6 ps), since the whole top now stands nearer the tiles.
+The scan hops' worst end lacks 9.4 ps (21.1 before), and the worst end of
+logic to register meets the margin's zero with 0.6 ps (-1.8 before). The
+scan and test inputs, on registers that do not lead, lack 51.0 ps (45.2
+before).
 
 Hold cells by group (``make hold-cells``):
 

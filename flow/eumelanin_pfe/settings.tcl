@@ -99,7 +99,7 @@ set clock_balance_tolerance 10
 # and the registers that capture the key inputs lead them by 35 ps, both at
 # SS. A key bit's hold check sets the reference register's early arrival
 # against the key register's late one, so the key registers' lead takes
-# about 25 ps off each bit's hold need at FF. The mean of the top's
+# about 16 ps off each bit's hold need at FF. The mean of the top's
 # registers, which the port budgets count from, moves earlier with them,
 # and the key registers stay within 32 ps of it, inside the sign-off's 5%
 # (41.7 ps) for registers on port paths. The smaller tile lead brings the
