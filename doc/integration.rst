@@ -2,7 +2,7 @@ Eumelanin-PFE integration notes
 ===============================
 
 Eumelanin-PFE is a hard macro of 423.36 x 211.68 um in the ASAP7 kit
-(*Clean-checkout sign-off and release 1.1*). It sits between the parser and
+(*Clean-checkout sign-off and release 1.2*). It sits between the parser and
 the capture DMA queue manager, takes one header key per cycle of
 ``clk_core`` (1.2 GHz) and returns the action record and the packet's tag 12
 cycles later. The block is bumped over its area on three nets. Tiles 4 to 7
@@ -13,12 +13,13 @@ These notes are for the team that places the block in the capture card's
 chip. The behaviour at the ports is specified in *Eumelanin-PFE interface*,
 and the floorplan, clocking and budgets are derived in *Eumelanin-PFE plan*.
 Figures name the run record behind them. The timing, clock, power and drop
-figures come from runs on the layouts of release 1.1.
+figures come from runs on the layouts of release 1.2, whose tile is that of
+release 1.1.
 
 Both levels are signed off. A clean-checkout ``make signoff`` at commit
-``87213b7`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
+``ed49746`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
 ``eumelanin_pfe``, and the release runs of both levels passed
-(*Clean-checkout sign-off and release 1.1*). No pending row remains at
+(*Clean-checkout sign-off and release 1.2*). No pending row remains at
 either level.
 
 Views and make targets
@@ -270,9 +271,10 @@ level into a two-flop synchronizer. Note that ``test_mode`` and ``scan_en``
 are held by case analysis in every mode, so no path from them is timed, and
 they should only change while the clocks are stopped.
 
-With these budgets the routed top meets setup by +31.0 ps at SS and hold by
-+12.2 ps at FF in ``func`` and ``func_swoff``, and setup by +2,061.4 ps at SS
-in ``shift`` (*Clean-checkout sign-off and release 1.1*). Timed flat over
+With these budgets the routed top meets setup by +43.8 ps at SS and hold by
++10.1 ps at FF in ``func`` and ``func_swoff``, and setup by +1,900.8 ps at SS
+in ``shift``, the worst path of the sign-off's setup report in that mode
+(*Clean-checkout sign-off and release 1.2*). Timed flat over
 both levels, the worst slacks over all modes are +15.3 ps of setup at SS and
 +6.8 ps of hold at FF, with every endpoint timed in every mode (*Flat timing
 check*, section Shift mode times every endpoint).
@@ -307,7 +309,7 @@ budgets count from the mean arrival at the tile's registers in the same way.
 
 Tile inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with
 4 fF. The routed tile meets setup by +21.4 ps at SS and hold by +6.5 ps at
-FF (*Clean-checkout sign-off and release 1.1*).
+FF (*Clean-checkout sign-off and release 1.2*).
 
 Clock insertion delay
 ---------------------
@@ -438,8 +440,8 @@ Rails, bumps and currents
    * - ``VDD``
      - the top's logic, the SRAM, tiles 0 to 3
      - 20
-     - 1.26% (7.91 mV)
-     - 1.90%
+     - 1.21% (7.60 mV)
+     - 1.84%
    * - ``VDD_SW``
      - tiles 4 to 7
      - 16
@@ -448,20 +450,20 @@ Rails, bumps and currents
    * - ``VSS``
      - all
      - 32
-     - 1.85% (11.7 mV)
-     - 2.68%
+     - 1.80% (11.3 mV)
+     - 2.61%
 
 The sign-off takes power and drop at SS (0.63 V) in mode ``func`` with all
 tiles on, over the sustained window of the workload run (one key a cycle,
 2,450.3 to 4,449.5 ns), which is the peak workload of the requirements. On
-that window the block draws 86.3 mW with its eight tiles, about 137 mA at
+that window the block draws 86.15 mW with its eight tiles, about 137 mA at
 0.63 V, all of which returns through ``VSS``. The sign-off's power report
 does not split by supply, but each tile counts in it with the 8.73 mW of
 its own run, so ``VDD_SW`` carries the four switched tiles, 34.9 mW (about
-55 mA), and ``VDD`` the rest, 51.4 mW (about 82 mA). The SRAM counts with its Liberty power plus 4 mW that
+55 mA), and ``VDD`` the rest, 51.2 mW (about 81 mA). The SRAM counts with its Liberty power plus 4 mW that
 the sign-off limits add, about 7.4 mW in all. Its model is typical-only, so
 that share is an estimate. The figures are from *Clean-checkout sign-off and
-release 1.1*.
+release 1.2*.
 
 Inside a tile the drop is 0.27% on ``VDD`` and 0.30% on ``VSS``. The limits
 are 2% in the top and 0.4% in a tile, which add up to 3% at 1.25 times the
@@ -671,7 +673,7 @@ The block has full scan with 36 chains, each on one clock. Scan flops have
      - 13
 
 The lengths are those that the scan shift check traced on the final layouts
-(*Clean-checkout sign-off and release 1.1*).
+(*Clean-checkout sign-off and release 1.2*).
 
 To shift, ``test_mode`` and ``scan_en`` are held high and the chains are
 clocked at up to 200 MHz. ``test_mode`` opens the clamps, so the chains of
@@ -683,11 +685,11 @@ tiles' reset from the core reset alone. Because the clamps are open,
 The scan shift check shifted a pattern through every chain of the final
 layouts in the simulator, the ``clk_core`` chains with ``clk_pm`` stopped and
 then chain 35 with ``clk_core`` stopped (*Scan shift check*, and
-*Clean-checkout sign-off and release 1.1*). That simulation has zero delays.
+*Clean-checkout sign-off and release 1.2*). That simulation has zero delays.
 The shift timing comes from the flat timing check, which in mode ``shift``
 times every endpoint, the functional paths at the shift clocks included. It
-gives setup +1,832.1 ps at SS and hold +6.8 ps at FF on the release 1.1
-layouts (*Clean-checkout sign-off and release 1.1*). Capture is neither simulated nor
+gives setup +1,905.1 ps at SS and hold +6.8 ps at FF on the release 1.2
+layouts (*Clean-checkout sign-off and release 1.2*). Capture is neither simulated nor
 timed as a separate mode, and we deliver no test patterns or fault
 coverage. The SRAM is covered by its memory test.
 
@@ -726,7 +728,7 @@ The action table has a March C- test (1,280 operations over 128 words).
 
 A March takes 1,293 to 1,300 cycles from ``bist_run`` rising to
 ``bist_done``, about 1.08 us at most at 1.2 GHz. The testbench measured
-1,293 cycles (*Clean-checkout sign-off and release 1.1*). The default
+1,293 cycles (*Clean-checkout sign-off and release 1.2*). The default
 action, the tiles and the power state are untouched, so filters that are
 still enabled return all-zero actions (drop) until their entries are written
 again. A core reset ends a March at once and clears ``bist_done`` and
