@@ -6,7 +6,8 @@ and worked concrete cases through it. Each row gives the failing case,
 its severity, the fix now in the plan or the specification, and the bench run
 (``+test=NAME`` of the top-level testbench) or flow run that covers it. Rows
 R2-1 to R2-3 come from a second reading of the plan, after the first fixes
-were in.
+were in, and rows SP-1 to SP-9 from a reading of its section Spare cells by a
+reader who had no part in that section.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,72 @@ were in.
        ``bist_run`` is low and the March is over.
      - ``bist`` (``bist_run`` dropped in mid-March: the March completes, the
        table reads zeros, and the reopening edge is exact).
+   * - SP-1
+     - high
+     - The top's groups were kept 8 um from "the trunk's path along the
+       central channel". The trunk runs along the bottom strip and up the
+       middle vertical channel, and an 8 um band along the channel's axis
+       covers the whole channel, which left 532 of its logic cells without a
+       group within 27 um.
+     - Groups keep 3 um from the tree's buffer sites only (trunk repeaters,
+       H-tree nodes, tile drivers). The tree's wires run on M6 and M7.
+     - The spare check's capacity bar on the routed top (``make
+       check-spares``).
+   * - SP-2
+     - high
+     - Spare flops marked not to be touched stop the tree builder.
+     - Only the gates, tie cells and tie nets are marked. Flops and the clock
+       gate are fixed and left free.
+     - The layout runs of both levels, and the spare check's comparison of
+       every spare with the spare stage.
+   * - SP-3
+     - high
+     - A grounded clock pin is an unclocked register pin, and the tile's
+       stage check stops on it at placement.
+     - The stage checks exempt the spare flops' clock pins by name.
+     - The layout runs of both levels.
+   * - SP-4
+     - high
+     - The four-state isolation and reset runs watch every always-on flop,
+       and a spare flop, never clocked, stays unknown, so both runs would
+       fail.
+     - The list of watched flops leaves spare flops out.
+     - ``make check-iso`` and ``make check-reset`` on the routed netlists.
+   * - SP-5
+     - medium
+     - The top's spare clock gate was RVT, a kind the design does not use
+       (every clock gate is ``ICGx1_ASAP7_75t_L``), and 9 ps slower.
+     - The spare clock gate is ``ICGx1_ASAP7_75t_L``.
+     - The spare check's counts by kind.
+   * - SP-6
+     - medium
+     - The result registers' centroid lies over the SRAM, and a 16-flop block
+       placed near it left 4 registers with fewer than 16 spare flops within
+       30 um.
+     - The result group stands at the mouth of the central channel beside
+       the SRAM, 27 um from its farthest result register.
+     - The spare check's result-register bar.
+   * - SP-7
+     - medium
+     - The plan counted the spares in the tile's 52%, which sizes the core
+       from the synthesized netlist before any spare exists.
+     - Restated: counted in, the spares leave the core under 52%, so the
+       outline stays.
+     - The tile's outline goal in its sign-off.
+   * - SP-8
+     - medium
+     - The top's bands were misstated (the channel is 379 um long, the
+       bottom strip 20 um deep, the input logic sits in the left strip, and
+       the right strip's 627 cells were left out).
+     - The bands and the group count are derived again from the release 1.2
+       layout.
+     - The spare check's counts by region.
+   * - SP-9
+     - low
+     - AOI21 and OAI21 were said to make a mux in one cell, which takes four
+       inputs.
+     - Their reason is restated.
+     -
 
 Points settled in the specification
 -----------------------------------

@@ -388,6 +388,197 @@ Modes
      - every clock at 5 ns
      - ``test_mode`` 1, ``scan_en`` 1
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix of a few dozen gates can
+be made in the metal and via layers alone. The spares are added in the
+layout, not in the RTL. They serve no function until a metal change takes
+them into use, so the RTL, its testbench, coverage and mutants never see
+them, and synthesis would remove them anyway. The layout is also where their
+places are decided.
+
+Groups
+~~~~~~
+
+Spares come in groups of cells that the design already uses, so that no view
+or rule is new. The spare gates and flops are RVT, the flavour of most logic,
+because the flavour is set in the base layers and cannot be changed by a
+metal fix. The top's spare clock gate is LVT like every clock gate of the
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Tile group
+     - Top group
+     - Why it is there
+   * - ``SDFHx1_ASAP7_75t_R`` (the design's scan flop)
+     - 2
+     - 4 (16 in the result group)
+     - a pipeline stage, a retimed bit or a new state bit
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - 5
+     - any function, in two levels, and a constant one from grounded inputs
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 4
+     - the same, with the other polarity
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+     - an AND-OR or OR-AND term with its inversion, such as a gate and its
+       enable, in one cell
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - parity, a compare or an inversion under control
+   * - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+     - polarity fixes, and a buffer for a slew or hold fix
+   * - ``ICGx1_ASAP7_75t_L``
+     -
+     - 1
+     - a clock gate for new registers at the top, where every register bank
+       has a gate of its own
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 1
+     - the tie-off of every spare input of the group
+   * - Gates (two-input functions or better)
+     - 8
+     - 12
+     -
+   * - Area
+     - 1.735 um2
+     - 3.077 um2 (7.451 um2)
+     -
+
+A tile needs no spare clock gate: its gated clocks come from one gate a
+register word, and a new register in a tile sits beside a word whose gate it
+can share.
+
+Every spare input, the flops' clock, scan input and scan enable included,
+is tied to the group's ``TIELOx1``, and every output is left open. One tie
+cell drives 28 inputs in a tile group and 47 (95 in the result group) at the
+top. Its pin has no capacitance or fanout limit, and a constant net has no
+slew. A grounded clock never rises, so a spare flop draws no clock power,
+adds no sink to the tree and no link to a chain. A metal change that takes a
+flop into use connects its clock pin to the nearest leaf net of the tree (a
+clock gate's output or a leaf buffer's), which adds one sink of about 0.6 fF
+to a net that the tree balanced, and either leaves the flop off the chains
+(its fan-in is then untested by scan) or links it into the nearest chain,
+which makes that chain one flop longer. The other choice, spares clocked and
+chained from the start, would clock 232 spare flops every cycle (18 in each
+tile and 88 at the top), lengthen every chain for flops that may never be
+used, and take the open output away from every chained flop.
+
+A spare flop's clock pin is unclocked on purpose. The flow's stage checks
+exempt these pins by name, and the four-state runs leave spare flops out of
+the always-on flops that they watch, since a flop that is never clocked stays
+unknown.
+
+Sizes
+~~~~~
+
+A logic cell needs spares within 30 um at the top, and within 25 um in a
+tile. Distance is taken between cell centres. Logic is what
+``scripts/cell_counts.py`` counts as logic, so repair buffers, hold cells
+and the clock tree need no spares beside them. Each group is sized to meet
+its level's bar alone, and the groups are placed so that every logic cell
+has one whole group within the bar, less 3 um for the spread of a group and
+for cells that move after the spares are placed.
+
+The tile's logic fills its core evenly (16,517 logic cells in release 1.2), so
+a grid of 3 x 3 cells of 28.6 um serves it. Each group stands at the centroid
+of its grid cell's logic, and no logic cell of release 1.2 lies more than
+20.6 um from the centroid of its cell, inside the 22 um that the bar leaves.
+Nine groups take 15.6 um2, 0.39% of the tile's 4,001.5 um2 of standard cells,
+against 1%. The tile's 52% sizes its core from the synthesized netlist
+(3,610.2 um2 at scan size), before repair, the tree and the spares. Counted
+in, the spares bring it to 3,625.8 um2, still under the 3,643.0 um2 that 52%
+of the 83.70 um core allows, so the outline of 85.86 um stays.
+
+The top's 4,260 logic cells lie in bands, not over an area (release 1.2):
+
+* the central channel, y = 105.9 to 117.7 um, 379 um long between the strips;
+* the bottom strip, y = 0 to 20 um, along the whole die (423 um);
+* the left strip, 1,116 cells of the input logic at x = 1 to 18 um and
+  y = 81 to 132 um;
+* the right strip, 627 cells of the gather, encoder and result logic around
+  the SRAM, y = 21 to 124 um;
+* a few registers of the power handshake and of isolation in two of the
+  vertical channels.
+
+A group whose cells lie within 27 um of a band's cells covers about 50 um of
+a band, so the channel takes eight groups, the bottom strip nine, the left
+strip one, the right strip two and the vertical channels one each, 22 in
+all. Groups at the ends of the bands serve two bands at once. Groups are
+chosen by a greedy cover (each new group where it covers the most logic
+cells that no group covers yet) and then merged in pairs wherever one place
+covers what two covered alone. On release 1.2 that gives 18 to 19 groups.
+
+The result registers (the 97 registers of ``res_valid``, ``res_action`` and
+``res_tag``, x = 390 to 422 um, y = 97 to 124 um) need 16 spare flops within
+30 um. Their centroid lies over the SRAM, so the result group stands at the
+mouth of the central channel beside the SRAM (about x = 398.5 um,
+y = 110.7 um), where its farthest result register is 27 um away. It carries
+12 flops on top of the usual mix. With 19 groups the top's spares take
+62.8 um2, 4.5% of its 1,407.5 um2 of standard cells, against 5%. The strips
+and channels take them without a change of outline.
+
+Placement
+~~~~~~~~~
+
+The spares are placed in a stage of their own after the chains are stitched
+and before repair and detailed placement, so that the legalizer places the
+logic around them. The stage finds the logic, the result registers, the
+tile pins and the regions by query, places each group's cells in a compact
+block of rows at free sites and fixes them. The gates, tie cells and tie
+nets are also marked not to be touched. The flops and the clock gate are
+fixed but left free, because the tree builder stops at a flop that it may
+not touch. No later stage may move, resize, buffer or remove a spare, and the
+spare check compares every spare of the routed layout with the spare stage.
+
+Groups keep clear of the routes that the key chain and the clock tree need:
+
+* in a tile, 5 um from the left and right edges, which carry the key chain's
+  1,050 pins on M4, and 8 um from the clock pin at the bottom edge, where the
+  tile's tree starts;
+* at the top, out of the vertical channels, which the key chain crosses from
+  tile to tile, except beside the top's own cells there;
+* at the top, 3 um from the sites of the tree's buffers: the trunk's
+  repeaters along the bottom strip and up the middle vertical channel, the
+  H-tree's nodes and the tile drivers in the central channel. The spare stage
+  finds them as the tree script does. The tree's wires run on M6 and M7,
+  above the spares.
+
+A tile's spares are on the tile's rails, so tiles 4 to 7 carry theirs on
+``VDD_SW``, and those spares serve only changes inside a tile. The top's
+spares are on ``VDD``.
+
+Targets
+~~~~~~~
+
+These are the layout's own targets, not sign-off limits. Both levels pass
+sign-off from a clean checkout with every own check passing and both outline
+goals met. The spare check of ``make checks`` (counts by kind and region,
+tie-offs and open outputs, no spare changed after its stage, the capacity
+bars for every logic cell and every result register, the rails) passes on the
+routed layouts. Spare area stays within 1% of the tile's standard-cell area
+and 5% of the top's, both without the spares. The margins of release 1.2 are
+kept: tile setup of at least +15 ps and hold of at least +5 ps; top setup of
+at least +25 ps and hold of at least +8 ps in every mode; flat timing of at
+least +10 ps setup and +5 ps hold, with the key inputs' flat hold at FF at
+least 10 ps; skew over both levels of at most 90 ps at SS and FF; insertion
+of at most 560 ps at SS; the drop on every rail within its limit and within
+3% over both levels; at most 779 hold cells on the key inputs and 1,160 in
+the top. Cells, standard-cell area and power are reported with the spares and
+without them.
+
 RTL freeze
 ----------
 
