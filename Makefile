@@ -27,6 +27,7 @@ include tb/bench.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/chip_read.mk
+include flow/repair_buffers.mk
 
 .PHONY: all
 all: gds
