@@ -29,7 +29,7 @@ TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) PNR_HOOKS=$(PNR_TOP_HOOKS) \
 
 top-synth: $(TOP)/1_synth/eumelanin_pfe.v
 top-floorplan: $(TOP)/2_3_pdn.odb
-top-place: $(TOP)/3_3_place.def
+top-place: $(TOP)/3_4_place.def
 top-route: $(TOP)/5_4_fill.odb
 
 # Synthesis
@@ -41,10 +41,12 @@ $(TOP)/1_synth/eumelanin_pfe.v: $(TOP)/stamps/1_synth
 	$(SYNTH) $(SYNTH_TOP_SCRIPT) $(TOP)/1_synth $(TOP_TILE_LIB) $(RTL_TOP) > $(TOP)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 
-# Layout stages: each one reads the last checkpoint and writes its own
+# Layout stages: each one reads the last checkpoint and writes its own.
+# Arguments: checkpoint, the checkpoint that it starts from, script, and
+# any inputs of its own.
 define top_stage
 $(TOP)/stamps/$(1): $(TOP)/$(2) $(TOP_TILE_FILES) FORCE
-	@$$(STAMP) $$@ $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_UPF) $(TOP)/$(2)
+	@$$(STAMP) $$@ $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_UPF) $(4) $(TOP)/$(2)
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	@mkdir -p $(TOP)/logs
@@ -57,11 +59,15 @@ $(eval $(call top_stage,2_2_scan,2_1_floorplan.odb,scan_swap))
 $(eval $(call top_stage,2_3_pdn,2_2_scan.odb,pdn))
 $(eval $(call top_stage,3_1_global_place,2_3_pdn.odb,global_place))
 $(eval $(call top_stage,3_2_scan_stitch,3_1_global_place.odb,scan_stitch))
-$(eval $(call top_stage,3_3_place,3_2_scan_stitch.odb,place))
+$(eval $(call top_stage,3_3_spares,3_2_scan_stitch.odb,spares,$(SPARE_FILES)))
 
-$(TOP)/3_3_place.def $(TOP)/3_3_place.v: $(TOP)/3_3_place.odb ;
+$(TOP)/3_3_spares.def: $(TOP)/3_3_spares.odb ;
 
-$(eval $(call top_stage,4_1_cts,3_3_place.odb,cts))
+$(eval $(call top_stage,3_4_place,3_3_spares.odb,place))
+
+$(TOP)/3_4_place.def $(TOP)/3_4_place.v: $(TOP)/3_4_place.odb ;
+
+$(eval $(call top_stage,4_1_cts,3_4_place.odb,cts))
 $(eval $(call top_stage,4_2_cts_repair,4_1_cts.odb,cts_repair))
 $(eval $(call top_stage,5_1_global_route,4_2_cts_repair.odb,global_route))
 $(eval $(call top_stage,5_2_route,5_1_global_route.odb,detail_route))
@@ -116,16 +122,16 @@ TOP_SIGNOFF = signoff run signoff/eumelanin_pfe.toml -j $(THREADS) -D tile_views
 top-early: $(TOP)/1_synth/eumelanin_pfe.v $(TOP_TILE_FILES)
 	$(TOP_SIGNOFF) --early $< --out $(BUILD)/signoff/eumelanin_pfe.early
 
-top-early-placed: $(TOP)/3_3_place.def
+top-early-placed: $(TOP)/3_4_place.def
 	$(TOP_SIGNOFF) --early $< --out $(BUILD)/signoff/eumelanin_pfe.early_placed
 
 # Floorplan and scan targets of both placed levels
 CHECK_FLOORPLAN = TILE_LEF=$(TOP_TILE_LEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(TILE_PLACED).def $(TOP)/3_3_place.def
+check-floorplan: $(TILE_PLACED).def $(TOP)/3_4_place.def
 	@mkdir -p $(TOP)/logs
 	@LEVEL=pfe_tile DEF=$(TILE_PLACED).def $(CHECK_FLOORPLAN) > $(TOP)/logs/check_floorplan_tile.log 2>&1; tile=$$?; \
-	LEVEL=eumelanin_pfe DEF=$(TOP)/3_3_place.def $(CHECK_FLOORPLAN) > $(TOP)/logs/check_floorplan_top.log 2>&1; top=$$?; \
+	LEVEL=eumelanin_pfe DEF=$(TOP)/3_4_place.def $(CHECK_FLOORPLAN) > $(TOP)/logs/check_floorplan_top.log 2>&1; top=$$?; \
 	grep -hE '^(pass|FAIL) |floorplan target|Error' $(TOP)/logs/check_floorplan_tile.log $(TOP)/logs/check_floorplan_top.log; \
 	test $$tile -eq 0 -a $$top -eq 0
 
@@ -137,7 +143,7 @@ doc/img/eumelanin_pfe.png: $(TOP_FINAL)/eumelanin_pfe.def $(TOP_FLOW)/picture.py
 	klayout -zz -r $(TOP_FLOW)/picture.py -rd def_file=$< -rd tile_lef=$(TOP_TILE_LEF) -rd png=$@ -rd routed=1 \
 	  > $(TOP)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP)/logs/picture_routed.log; exit 1; }
 
-doc/img/eumelanin_pfe_place.png: $(TOP)/3_3_place.def $(TOP_FLOW)/picture.py
+doc/img/eumelanin_pfe_place.png: $(TOP)/3_4_place.def $(TOP_FLOW)/picture.py
 	@mkdir -p doc/img
-	klayout -zz -r $(TOP_FLOW)/picture.py -rd def_file=$(TOP)/3_3_place.def -rd tile_lef=$(TOP_TILE_LEF) -rd png=$@ \
+	klayout -zz -r $(TOP_FLOW)/picture.py -rd def_file=$(TOP)/3_4_place.def -rd tile_lef=$(TOP_TILE_LEF) -rd png=$@ \
 	  > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }

@@ -4,7 +4,7 @@
 TILE := $(BUILD)/pfe_tile
 TILE_FLOW := flow/pfe_tile
 TILE_SDC := $(wildcard constraints/pfe_tile/*.sdc)
-TILE_PLACED := $(TILE)/3_3_place
+TILE_PLACED := $(TILE)/3_4_place
 export TILE_BUILD := $(TILE)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-handoff
@@ -52,12 +52,23 @@ $(TILE)/stamps/3_2_scan_stitch: $(TILE)/3_1_global_place.odb FORCE
 $(TILE)/3_2_scan_stitch.odb: $(TILE)/stamps/3_2_scan_stitch
 	$(PNR) $(TILE_FLOW)/scan_stitch.tcl > $(TILE)/logs/3_2_scan_stitch.log 2>&1
 
-# Repair and detailed placement, with the placed DEF and netlist
-$(TILE)/stamps/3_3_place: $(TILE)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(TILE_SDC) $(TILE)/3_2_scan_stitch.odb
+# Spare cells, fixed before repair and detailed placement
+SPARE_FILES := flow/spares/spares.tcl flow/spares/groups.csv
 
-$(TILE_PLACED).odb: $(TILE)/stamps/3_3_place
-	$(PNR) $(TILE_FLOW)/place.tcl > $(TILE)/logs/3_3_place.log 2>&1
+$(TILE)/stamps/3_3_spares: $(TILE)/3_2_scan_stitch.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/spares.tcl $(SPARE_FILES) $(TILE_SDC) $(TILE)/3_2_scan_stitch.odb
+
+$(TILE)/3_3_spares.odb: $(TILE)/stamps/3_3_spares
+	$(PNR) $(TILE_FLOW)/spares.tcl > $(TILE)/logs/3_3_spares.log 2>&1 || { tail -5 $(TILE)/logs/3_3_spares.log; exit 1; }
+
+$(TILE)/3_3_spares.def: $(TILE)/3_3_spares.odb ;
+
+# Repair and detailed placement, with the placed DEF and netlist
+$(TILE)/stamps/3_4_place: $(TILE)/3_3_spares.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(TILE_SDC) $(TILE)/3_3_spares.odb
+
+$(TILE_PLACED).odb: $(TILE)/stamps/3_4_place
+	$(PNR) $(TILE_FLOW)/place.tcl > $(TILE)/logs/3_4_place.log 2>&1
 
 $(TILE_PLACED).def $(TILE_PLACED).v: $(TILE_PLACED).odb ;
 
@@ -72,11 +83,11 @@ $(TILE)/stamps/views: $(TILE_PLACED).odb FORCE
 
 $(TILE_VIEWS)/pfe_tile.lef: $(TILE)/stamps/views
 	@mkdir -p $(TILE_VIEWS)
-	VIEW_DB=3_3_place VIEW_DIR=$(TILE_VIEWS) $(PNR) $(TILE_FLOW)/abstract.tcl > $(TILE)/logs/views_lef.log 2>&1
+	VIEW_DB=3_4_place VIEW_DIR=$(TILE_VIEWS) $(PNR) $(TILE_FLOW)/abstract.tcl > $(TILE)/logs/views_lef.log 2>&1
 
 $(TILE_VIEWS)/pfe_tile_%.lib: $(TILE)/stamps/views
 	@mkdir -p $(TILE_VIEWS)
-	VIEW_CORNER=$* VIEW_DB=3_3_place VIEW_DIR=$(TILE_VIEWS) $(PNR) $(TILE_FLOW)/views.tcl > $(TILE)/logs/views_$*.log 2>&1
+	VIEW_CORNER=$* VIEW_DB=3_4_place VIEW_DIR=$(TILE_VIEWS) $(PNR) $(TILE_FLOW)/views.tcl > $(TILE)/logs/views_$*.log 2>&1
 
 # Stages behind the clock tree: each reads the last checkpoint and writes its
 # own. Arguments: checkpoint, script, the checkpoint that it starts from.
@@ -88,7 +99,7 @@ $(TILE)/$(1).odb: $(TILE)/stamps/$(1)
 	$$(PNR) $(TILE_FLOW)/$(2).tcl > $(TILE)/logs/$(1).log 2>&1 || { tail -5 $(TILE)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call tile_stage,4_1_cts,cts,3_3_place))
+$(eval $(call tile_stage,4_1_cts,cts,3_4_place))
 $(eval $(call tile_stage,4_2_cts_repair,cts_repair,4_1_cts))
 $(eval $(call tile_stage,5_1_global_route,global_route,4_2_cts_repair))
 $(eval $(call tile_stage,5_2_route,detail_route,5_1_global_route))

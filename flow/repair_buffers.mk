@@ -8,9 +8,9 @@ REPAIR_STUDY ?= $(BUILD)/repair_study
 REPAIR_REPORTS := $(BUILD)/reports
 
 REPAIR_KIT_LEFS := $(foreach flavour,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-REPAIR_TILE_STAGES := 2_1_floorplan 2_2_scan 3_1_global_place 3_2_scan_stitch 3_3_place 4_1_cts 4_2_cts_repair \
+REPAIR_TILE_STAGES := 2_1_floorplan 2_2_scan 3_1_global_place 3_2_scan_stitch 3_3_spares 3_4_place 4_1_cts 4_2_cts_repair \
   5_1_global_route 5_2_route 5_3_eco 5_4_fill
-REPAIR_TOP_STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place 3_2_scan_stitch 3_3_place 4_1_cts \
+REPAIR_TOP_STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place 3_2_scan_stitch 3_3_spares 3_4_place 4_1_cts \
   4_2_cts_repair 5_1_global_route 5_2_route 5_3_eco 5_4_fill
 
 # DEF of each checkpoint of a level, written again where the checkpoint is newer

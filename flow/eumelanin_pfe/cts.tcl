@@ -3,7 +3,7 @@
 
 source flow/eumelanin_pfe/load.tcl
 source flow/eumelanin_pfe/settings.tcl
-open_stage 3_3_place.odb
+open_stage 3_4_place.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -46,7 +46,7 @@ set clock_buffers {}
 # the registers they clock. Each moves to the median of its registers.
 set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lappend gates $inst
   set xs {}
   set ys {}

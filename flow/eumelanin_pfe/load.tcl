@@ -121,6 +121,31 @@ proc check_macros {} {
   puts "macros legal: [llength $boxes]"
 }
 
+# Place of each isolation clamp, as {inst x y ...} (dbu): the first free
+# row outside its tile's halo, under the tile pin that feeds it
+proc clamp_sites {} {
+  global tile_halo
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set gap [expr {round($tile_halo * [$block getDbUnitsPerMicron]) + $row_height}]
+  set sites {}
+  foreach clamp [get_cells u_align.g_clamp*u_clamp] {
+    set inst [$block findInst [get_full_name $clamp]]
+    set tile_pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $clamp]/A]] -filter "direction == output"]
+    set tile [$block findInst [get_full_name [get_cells -of_objects $tile_pin]]]
+    set pin_box [[$tile findITerm [get_property $tile_pin lib_pin_name]] getBBox]
+    set tile_box [$tile getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] <= [$tile_box yMin]} {
+      set y [expr {[$tile_box yMin] - $gap}]
+    } else {
+      set y [expr {[$tile_box yMax] + $gap - $row_height}]
+    }
+    lappend sites $inst $x $y
+  }
+  return $sites
+}
+
 # The repair gives a buffer the supply of the domain it drives, so a buffer
 # at a switched tile's input lands on VDD_SW, in rows that carry VDD. Every
 # cell but the switched tiles goes back to VDD, since an always-on driver
@@ -261,7 +286,7 @@ proc report_corners {{file ""}} {
 
 # Standard cells by kind, fill and taps aside
 proc report_cells {{file ""}} {
-  set counts {logic 0 clock 0 hold 0 fill 0 tap 0}
+  set counts {logic 0 clock 0 hold 0 spare 0 fill 0 tap 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} continue
@@ -273,13 +298,16 @@ proc report_cells {{file ""}} {
       dict incr counts clock
     } elseif {[string match HB* $master] || [string match hold* [$inst getName]]} {
       dict incr counts hold
+    } elseif {[string match spare_* [$inst getName]]} {
+      dict incr counts spare
     } else {
       dict incr counts logic
     }
   }
-  set line [format "cells: %d (logic and repair %d, clock tree %d, hold %d), fill %d, taps %d" \
-    [expr {[dict get $counts logic] + [dict get $counts clock] + [dict get $counts hold]}] \
-    [dict get $counts logic] [dict get $counts clock] [dict get $counts hold] [dict get $counts fill] [dict get $counts tap]]
+  set line [format "cells: %d (logic and repair %d, clock tree %d, hold %d, spare %d), fill %d, taps %d" \
+    [expr {[dict get $counts logic] + [dict get $counts clock] + [dict get $counts hold] + [dict get $counts spare]}] \
+    [dict get $counts logic] [dict get $counts clock] [dict get $counts hold] [dict get $counts spare] \
+    [dict get $counts fill] [dict get $counts tap]]
   puts $line
   if {$file ne ""} {
     set channel [open $file w]

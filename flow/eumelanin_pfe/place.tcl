@@ -2,7 +2,7 @@
 
 source flow/eumelanin_pfe/load.tcl
 source flow/eumelanin_pfe/settings.tcl
-open_stage 3_2_scan_stitch.odb
+open_stage 3_3_spares.odb
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use [concat $barred_cells *_SL]
@@ -10,26 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Clamps at their tile pins
-# Each clamp stands in the first free row outside its tile's halo, under
-# the pin that feeds it.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gap [expr {round($tile_halo * $dbu) + $row_height}]
-set clamps [get_cells u_align.g_clamp*u_clamp]
-foreach clamp $clamps {
-  set inst [$block findInst [get_full_name $clamp]]
-  set tile_pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $clamp]/A]] -filter "direction == output"]
-  set tile [$block findInst [get_full_name [get_cells -of_objects $tile_pin]]]
-  set pin_box [[$tile findITerm [get_property $tile_pin lib_pin_name]] getBBox]
-  set tile_box [$tile getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  if {[$pin_box yMin] <= [$tile_box yMin]} {
-    set y [expr {[$tile_box yMin] - $gap}]
-  } else {
-    set y [expr {[$tile_box yMax] + $gap - $row_height}]
-  }
+set clamps [clamp_sites]
+foreach {inst x y} $clamps {
   $inst setLocation $x $y
 }
-puts "clamps at their tile pins: [llength $clamps]"
+puts "clamps at their tile pins: [expr {[llength $clamps] / 3}]"
 
 # Repair
 # scan_en and test_mode are held by case analysis, yet they reach every
@@ -52,7 +37,7 @@ if {[worst_slack -max] < 0} {
 # after the rows are full, the gate of the gather register was carried to
 # the far side of a tile row, 94 um from its registers.
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set xs {}
   set ys {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -169,10 +154,10 @@ puts "bottom pins moved clear of the grid's vias: $moved"
 set reports $results/reports
 file mkdir $reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/3_3_setup_SS.txt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/3_3_hold_SS.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_3_electrical.txt
-report_design_area > $reports/3_3_area.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/3_4_setup_SS.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/3_4_hold_SS.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_4_electrical.txt
+report_design_area > $reports/3_4_area.txt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -181,6 +166,6 @@ report_design_area
 # An endpoint that no constraint reaches would go unseen at sign-off
 check_endpoints
 
-write_db $results/3_3_place.odb
-write_def $results/3_3_place.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/3_3_place.v
+write_db $results/3_4_place.odb
+write_def $results/3_4_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/3_4_place.v

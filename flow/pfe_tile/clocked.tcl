@@ -41,7 +41,7 @@ proc repair_setup {} {
 # Cells by kind and flavour, taps and fill aside. SLVT stays at 25% of the
 # cells or less.
 proc report_cells {file} {
-  set counts [dict create cells 0 flops 0 clock_gates 0 clock_buffers 0 R 0 L 0 SL 0]
+  set counts [dict create cells 0 flops 0 clock_gates 0 clock_buffers 0 spares 0 R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
@@ -57,6 +57,9 @@ proc report_cells {file} {
     }
     if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
       dict incr counts clock_buffers
+    }
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
     }
   }
   set cells [dict get $counts cells]

@@ -1,7 +1,7 @@
 # pfe_tile clock tree
 
 source flow/pfe_tile/clocked.tcl
-open_stage 3_3_place.odb
+open_stage 3_4_place.odb
 set_clock_wires
 estimate_parasitics -placement
 

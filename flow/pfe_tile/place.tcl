@@ -1,7 +1,7 @@
 # pfe_tile repair and detailed placement
 
 source flow/pfe_tile/setup.tcl
-open_stage 3_2_scan_stitch.odb
+open_stage 3_3_spares.odb
 set reports $build/reports
 
 # Port buffers, then slew, load and fanout: scan_en and tile_rst get their
@@ -48,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set cells [dict get $counts cells]
-set channel [open $reports/3_3_cells.txt w]
+set channel [open $reports/3_4_cells.txt w]
 dict for {kind count} $counts {
   puts $channel [format "%-12s %6d %5.1f%%" $kind $count [expr {100.0 * $count / $cells}]]
 }
@@ -61,21 +61,21 @@ if {$slvt_share > 25} {
 
 # Reports
 estimate_parasitics -placement
-report_design_area > $reports/3_3_area.txt
+report_design_area > $reports/3_4_area.txt
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} \
-  -digits 1 > $reports/3_3_setup_SS.txt
+  -digits 1 > $reports/3_4_setup_SS.txt
 report_checks -path_delay min -corner FF -group_path_count 10 -fields {slew cap fanout} \
-  -digits 1 > $reports/3_3_hold_FF.txt
+  -digits 1 > $reports/3_4_hold_FF.txt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_3_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_4_electrical.txt
 
-write_db $build/3_3_place.odb
-write_def $build/3_3_place.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_3_place.v
+write_db $build/3_4_place.odb
+write_def $build/3_4_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_4_place.v
 
 # Routability estimate, after the checkpoint so that it keeps no guides
 set_routing_layers -signal M2-M6 -clock M4-M6
-global_route -allow_congestion -verbose -congestion_report_file $reports/3_3_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_4_congestion.rpt

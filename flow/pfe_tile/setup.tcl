@@ -28,6 +28,19 @@ proc read_libraries {corners} {
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
   ICG*_R ICG*_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
+# Spare cells (um)
+# One group stands in each cell of a 3 x 3 grid over the core, and every
+# logic cell needs a whole group within 25 um, centre to centre. Groups keep
+# 5 um from the left and right edges, which carry the key chain's pins on
+# M4, and 8 um from the clock pin, where the tree starts. A group's block
+# may move up to 6 um from its centroid to find free rows.
+set spare_grid 3
+set spare_radius 25.0
+set spare_rows 3
+set spare_reach 6.0
+set spare_edge_keepout 5.0
+set spare_clock_keepout 8.0
+
 # A stage's start: both corners, the last checkpoint and the layout
 # constraints. Until the tree is built the clock is ideal, with 50 ps of slew
 # at the flops as an estimate of the tree's.
@@ -56,11 +69,17 @@ proc read_constraints {sdc} {
 # check_setup lists the pins behind each of its warnings. Pins in exempt (the
 # scan inputs before the chains are stitched) are passed over. A warning that
 # lists only exempt pins passes, and one that lists no pin at all fails.
+# The spare flops' clock pins are passed over too: they are tied low until a
+# metal change takes a flop into use.
 proc check_constraints {{exempt {}}} {
   with_output_to_variable messages { check_setup -verbose }
   set passed [dict create]
   foreach name $exempt {
     dict set passed $name 1
+  }
+  set spare_clocks [get_pins -quiet spare_*/CLK]
+  foreach pin $spare_clocks {
+    dict set passed [get_full_name $pin] 1
   }
   set gaps [dict create]
   set skipped [dict create]
@@ -84,7 +103,8 @@ proc check_constraints {{exempt {}}} {
       incr faults
     }
   }
-  puts "pfe_tile: check_setup found $faults gaps, passed over [llength $exempt] open scan inputs"
+  puts "pfe_tile: check_setup found $faults gaps, passed over [llength $exempt] open scan inputs\
+    and [llength $spare_clocks] spare clock pins"
   if {$faults > 0} {
     error "pfe_tile: the constraints leave $faults gaps"
   }
