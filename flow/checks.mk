@@ -1,7 +1,7 @@
 # Post-layout checks of both levels: scan shift, flat timing, clock tree,
 # SLVT share, four-state runs (isolation, reset from an unknown state, a
-# power cycle, writes to switched-off tiles), power intent on the routed top
-# and static drop over both levels
+# power cycle, writes to switched-off tiles), power intent on the routed top,
+# static drop over both levels and the spare cells
 
 CHECKS ?= $(BUILD)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -20,22 +20,24 @@ CHECK_TILE_SPEF ?= $(TILE_FINAL)_CORNER.spef
 CHECK_TOP_SPEF ?= $(TOP_FINAL)/eumelanin_pfe_CORNER.spef
 else
 CHECK_TILE_NETLIST ?= $(TILE_PLACED).v
-CHECK_TOP_NETLIST ?= $(TOP)/3_3_place.v
+CHECK_TOP_NETLIST ?= $(TOP)/3_4_place.v
 CHECK_TILE_SPEF ?=
 CHECK_TOP_SPEF ?=
 endif
 CHECK_TILE_DEF ?= $(TILE_PLACED).def
-CHECK_TOP_DEF ?= $(TOP)/3_3_place.def
+CHECK_TOP_DEF ?= $(TOP)/3_4_place.def
 CHECK_TOP_ROUTED_DEF ?= $(TOP_FINAL)/eumelanin_pfe.def
+CHECK_TILE_ROUTED_DEF ?= $(TILE_FINAL).def
 CHECK_SDC_DIR ?= constraints/eumelanin_pfe
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-timing check-tree check-slvt check-iso check-reset
 .PHONY: check-power-cycle check-off-writes
 .PHONY: check-power-intent check-ir-budget
 .PHONY: check-parasitics
+.PHONY: check-spares check-spares-placed check-spares-bad spare-power
 
 checks: check-scan check-timing check-tree check-slvt check-iso check-reset check-power-cycle check-off-writes \
-  check-power-intent check-ir-budget
+  check-power-intent check-ir-budget check-spares
 
 # A simulation passes when it exits 0 and its log ends in the given line.
 # A non-zero exit is appended to the log, so it can never end in that line.
@@ -226,3 +228,75 @@ hold-cells: $(addprefix input-hold-,$(INPUT_HOLD_RUNS))
 	python3 scripts/hold_cells.py --models $(CELL_MODELS) --macro-lef $(TOP_TILE_LEF) --macro-lef $(PLATFORM_LEF) \
 	  --list $(HOLD)/hold_cells.tsv $(CHECK_TOP_NETLIST)
 	@grep -h -E '^(func|shift) ' $(foreach run,$(INPUT_HOLD_RUNS),$(HOLD)/$(run).log)
+
+# Spare cells of both levels against the checkpoint of the spare stage:
+# group mix by region, tie-offs and open outputs, no spare changed since,
+# the capacity bars around every logic cell, and the rails
+SPARES := $(CHECKS)/spares
+SPARE_TILE_START ?= $(TILE)/3_3_spares.def
+SPARE_TOP_START ?= $(TOP)/3_3_spares.def
+SPARE_KIT_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SPARE_CHECK = python3 scripts/spare_check.py --groups flow/spares/groups.csv --regions flow/spares/regions.csv \
+  $(addprefix --lef ,$(SPARE_KIT_LEFS))
+
+# Capacity bars: spares within a radius (um, centre to centre) of every
+# logic cell, and at the top of every result register
+SPARE_BARS_TILE := --grid 3 --radius 25 --flops 2 --gates 8
+SPARE_BARS_TOP := --tiles pfe_tile --radius 30 --flops 4 --gates 12 \
+  --result-ports res_valid,res_action,res_tag --result-radius 30 --result-flops 16
+
+SPARE_TILE = $(SPARE_CHECK) $(SPARE_BARS_TILE) --start $(SPARE_TILE_START)
+SPARE_TOP = $(SPARE_CHECK) $(SPARE_BARS_TOP) --lef $(TOP_TILE_LEF) --lef $(PLATFORM_LEF) --start $(SPARE_TOP_START)
+
+check-spares:
+	@mkdir -p $(SPARES)
+	@$(SPARE_TILE) $(CHECK_TILE_ROUTED_DEF) > $(SPARES)/pfe_tile.log 2>&1; tile=$$?; \
+	$(SPARE_TOP) $(CHECK_TOP_ROUTED_DEF) > $(SPARES)/eumelanin_pfe.log 2>&1; top=$$?; \
+	cat $(SPARES)/pfe_tile.log $(SPARES)/eumelanin_pfe.log; \
+	test $$tile -eq 0 -a $$top -eq 0
+
+# The placed tile, as CI has it
+CHECK_TILE_SPARES_PLACED ?= $(TILE_PLACED).def
+
+check-spares-placed:
+	@mkdir -p $(SPARES)
+	@$(SPARE_TILE) $(CHECK_TILE_SPARES_PLACED) > $(SPARES)/pfe_tile_placed.log 2>&1; status=$$?; \
+	cat $(SPARES)/pfe_tile_placed.log; exit $$status
+
+# The check on bad copies of the routed tile, which passes itself: one group
+# deleted, one spare input left floating, one spare moved by a site. Each
+# must fail (exit 1). A copy that cannot be read proves nothing and fails
+# this target.
+SPARES_BAD := $(CHECKS)/spares_bad
+SPARE_SPOILS := group floating moved
+
+check-spares-bad:
+	@mkdir -p $(SPARES_BAD)
+	@$(SPARE_TILE) $(CHECK_TILE_ROUTED_DEF) > $(SPARES_BAD)/good.log 2>&1 \
+	  || { cat $(SPARES_BAD)/good.log; echo "the good input fails, so the bad ones prove nothing"; exit 1; }
+	@missed=0; for spoil in $(SPARE_SPOILS); do \
+	  log=$(SPARES_BAD)/$$spoil.log; \
+	  $(SPARE_CHECK) --spoil $$spoil --out $(SPARES_BAD)/$$spoil.def $(CHECK_TILE_ROUTED_DEF) > $$log 2>&1 \
+	    || { cat $$log; exit 1; }; \
+	  $(SPARE_TILE) $(SPARES_BAD)/$$spoil.def >> $$log 2>&1; status=$$?; \
+	  caught=$$(grep -E '^FAIL [0-9] ' $$log | cut -d: -f1 | cut -c6- | paste -sd ';' | sed 's/;/; /g'); \
+	  if [ $$status -eq 1 ]; then echo "$$(head -n 1 $$log): caught by $$caught"; \
+	  else echo "$$(head -n 1 $$log): NOT caught (exit $$status), see $$log"; missed=1; fi; \
+	done; \
+	test $$missed -eq 0 && echo "spare check: failed on every bad input"
+
+# Leakage of each level's spares at SS, for the figures with and without them
+SPARE_POWER_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*VT_SS_*.lib*))
+
+spare-power:
+	@mkdir -p $(SPARES)
+	NETLIST=$(CHECK_TILE_NETLIST) TOP=pfe_tile LIBS="$(SPARE_POWER_LIBS)" OUT=$(SPARES)/pfe_tile_power.txt \
+	  $(STA) scripts/spare_power.tcl > $(SPARES)/pfe_tile_power.log 2>&1 || { tail $(SPARES)/pfe_tile_power.log; exit 1; }
+	NETLIST=$(CHECK_TOP_NETLIST) TOP=eumelanin_pfe LIBS="$(SPARE_POWER_LIBS) $(TOP_TILE_LIB) $(PLATFORM_SRAM_LIB)" \
+	  OUT=$(SPARES)/eumelanin_pfe_power.txt \
+	  $(STA) scripts/spare_power.tcl > $(SPARES)/eumelanin_pfe_power.log 2>&1 || { tail $(SPARES)/eumelanin_pfe_power.log; exit 1; }
+	@for level in pfe_tile eumelanin_pfe; do \
+	  awk -v level=$$level 'NF == 5 && $$5 ~ /^spare_/ { cells++; leakage += $$3 } \
+	    END { if (cells == 0) exit 1; printf "%s: %d spare cells, leakage %.3f uW at SS\n", level, cells, leakage * 1e6 }' \
+	    $(SPARES)/$${level}_power.txt || { echo "$$level: no spare in the power report"; exit 1; }; \
+	done

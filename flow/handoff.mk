@@ -15,7 +15,8 @@ HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/eumelanin_pfe,.lef .gds .v .upf)
   $(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/eumelanin_pfe_$(mode).sdc)
 
 .PHONY: handoff
-handoff: $(HANDOFF)/pfe_tile.checked $(HANDOFF)/eumelanin_pfe.checked
+handoff: $(HANDOFF)/pfe_tile.checked $(HANDOFF)/eumelanin_pfe.checked $(HANDOFF)/pfe_tile_spares.csv \
+  $(HANDOFF)/eumelanin_pfe_spares.csv
 	$(MAKE) chip-read
 
 define copy_view
@@ -111,3 +112,20 @@ $(HANDOFF)/eumelanin_pfe.checked: $(HANDOFF_TOP_VIEWS) $(TOP_FINAL)/eumelanin_pf
 	  > $(HANDOFF)/logs/check_eumelanin_pfe.log 2>&1; status=$$?; \
 	  grep -hE '^FAIL|^views of' $(HANDOFF)/logs/check_eumelanin_pfe.log; exit $$status
 	@touch $@
+
+# Spare cells of each level for a metal change: cell, group, region, origin,
+# orientation and tie-offs, written by the spare check of the routed layout,
+# and kept only when every item of the check passes
+SPARE_LIST_INPUTS := flow/spares/groups.csv flow/spares/regions.csv scripts/spare_check.py scripts/cell_counts.py
+
+$(HANDOFF)/pfe_tile_spares.csv: $(TILE_FINAL).def $(SPARE_TILE_START) $(SPARE_LIST_INPUTS)
+	@mkdir -p $(HANDOFF)/logs
+	@$(SPARE_TILE) --list $@ $(TILE_FINAL).def > $(HANDOFF)/logs/spares_pfe_tile.log 2>&1 \
+	  || { cat $(HANDOFF)/logs/spares_pfe_tile.log; exit 1; }
+	@tail -n 2 $(HANDOFF)/logs/spares_pfe_tile.log
+
+$(HANDOFF)/eumelanin_pfe_spares.csv: $(TOP_FINAL)/eumelanin_pfe.def $(SPARE_TOP_START) $(TOP_TILE_LEF) $(SPARE_LIST_INPUTS)
+	@mkdir -p $(HANDOFF)/logs
+	@$(SPARE_TOP) --list $@ $(TOP_FINAL)/eumelanin_pfe.def > $(HANDOFF)/logs/spares_eumelanin_pfe.log 2>&1 \
+	  || { cat $(HANDOFF)/logs/spares_eumelanin_pfe.log; exit 1; }
+	@tail -n 2 $(HANDOFF)/logs/spares_eumelanin_pfe.log

@@ -5,7 +5,7 @@ import re
 import sys
 from collections import Counter
 
-KINDS = ["logic", "clock tree", "hold", "repair", "taps and end caps", "fill", "decap fill", "macros"]
+KINDS = ["logic", "spare", "clock tree", "hold", "repair", "taps and end caps", "fill", "decap fill", "macros"]
 
 
 def kind_of(name, master, macros):
@@ -17,6 +17,8 @@ def kind_of(name, master, macros):
         return "decap fill" if master.startswith("DECAP") else "fill"
     if master.startswith("DECAP"):
         return "decap"
+    if name.startswith("spare_"):
+        return "spare"
     if name.startswith("hold"):
         return "hold"
     if master.startswith(("ICG", "BUF", "INV", "HB")) and re.match(r"(clkbuf|clock_|cts|clk)", name):

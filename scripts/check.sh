@@ -53,6 +53,7 @@ step "bench in the simulator" make bench
 # Tile through placement
 step "tile flow through placement" make tile-place
 step "tile equivalence" make tile-equiv
+step "tile spare cells, placed" make check-spares-placed
 step "early sign-off, pfe_tile" make tile-early
 
 # Top on its netlist

@@ -177,8 +177,9 @@ proc check_chains {chain_bits expected_clocks} {
   set block [ord::get_db_block]
   set on_chain {}
   set flops 0
+  # Spare flops stay off the chains, tied low, until a metal change uses one
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr flops }
   }
   set clocks {}
   foreach bit $chain_bits {

@@ -13,10 +13,13 @@ arguments = parser.parse_args()
 
 modules = netlist.read(arguments.netlists)
 # The top's own scan flops, then those of tiles 0 to 3 when the tile
-# netlist is given
-names = [name for cell, name, pins in modules["eumelanin_pfe"].instances if cell.startswith("SDFH")]
+# netlist is given. Spare flops are left out: their clock is tied low, so
+# they keep the unknown state they start with.
+names = [name for cell, name, pins in modules["eumelanin_pfe"].instances
+         if cell.startswith("SDFH") and not name.startswith("spare_")]
 if "pfe_tile" in modules:
-    tile_flops = [name for cell, name, pins in modules["pfe_tile"].instances if cell.startswith("SDFH")]
+    tile_flops = [name for cell, name, pins in modules["pfe_tile"].instances
+                  if cell.startswith("SDFH") and not name.startswith("spare_")]
     for tile in range(4):
         names += [f"u_tile{tile}/{name}" for name in tile_flops]
 

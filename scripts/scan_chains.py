@@ -126,7 +126,9 @@ for out in reversed(chains):
     print(f"chain {index}: {length} flops from {start}")
     lines.append(f"+length_{index}={length}")
 
-own_flops = [name for cell, name, pins in top.instances if cell.startswith("SDFH")]
+# Spare flops stay off the chains until a metal change takes one into use:
+# their clock and scan pins are tied low until then
+own_flops = [name for cell, name, pins in top.instances if cell.startswith("SDFH") and not name.startswith("spare_")]
 missed = sorted(set(own_flops) - set(on_chain))
 twice = len(on_chain) - len(set(on_chain))
 print(f"{arguments.top}: {len(own_flops)} scan flops of its own, {len(missed)} on no chain, {twice} on two chains")

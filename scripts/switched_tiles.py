@@ -37,7 +37,10 @@ for port, (direction, width) in tile.ports.items():
             sys.exit(f"buffer output {output} of input {net} is not a plain name")
         buffered.append(output)
 
-flops = [name for cell, name, pins in tile.instances if cell.startswith("SDFH")]
+# Spare flops are never clocked and stay unknown in every run, so counting
+# them would meet the testbench's need for unknown flops after a power cycle
+# whatever the tile's own flops did
+flops = [name for cell, name, pins in tile.instances if cell.startswith("SDFH") and not name.startswith("spare_")]
 tiles = [f"{arguments.scope}.\\u_tile{number} " for number in range(4, 8)]
 
 # With every input unknown for a few cycles, every flop that no reset holds
