@@ -406,6 +406,16 @@ dict for {inst pins} $head_of {
   }
 }
 puts "key-register heads, leading by $clock_key_lead ps: [join $key_heads {, }]"
+
+# What a head lacks beyond its tolerance (ps)
+proc lack_of {inst} {
+  global target lead_of arrival tile_drivers clock_key_lead clock_key_tolerance clock_balance_tolerance
+  set lead [dict get $lead_of $inst]
+  set key [expr {$lead == $clock_key_lead && $inst ni $tile_drivers}]
+  set tolerance [expr {$key ? $clock_key_tolerance : $clock_balance_tolerance}]
+  expr {$target - $lead - [dict get $arrival $inst] - $tolerance}
+}
+
 set delay_count 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set arrival {}
@@ -432,14 +442,14 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set least Inf
     dict for {inst tap_above} $tap_of {
       if {$tap_above eq $tap} {
-        set least [expr {min($least, $target - [dict get $lead_of $inst] - [dict get $arrival $inst])}]
+        set least [expr {min($least, [lack_of $inst])}]
       }
     }
-    if {$least > $clock_balance_tolerance} {
+    if {$least > 0} {
       lappend pads [$tap findITerm A]
     } else {
       dict for {inst tap_above} $tap_of {
-        if {$tap_above eq $tap && $target - [dict get $lead_of $inst] - [dict get $arrival $inst] > $clock_balance_tolerance} {
+        if {$tap_above eq $tap && [lack_of $inst] > 0} {
           lappend pads [$inst findITerm [expr {$inst in $gates ? "CLK" : "A"}]]
         }
       }

@@ -127,6 +127,11 @@ set clock_balance_tolerance 10
 # top's own. See the plan, section Hold of the key inputs.
 set clock_tile_lead 10
 set clock_key_lead 35
+# A key register group is delayed only when it lacks more than a delay
+# buffer adds (about 22 ps at SS). A group that lacks less would land up to
+# a buffer's delay after its target, and every key bit below it would need
+# another hold cell.
+set clock_key_tolerance 22
 
 # Repair after the tree (ps)
 # Hold is repaired to 10 ps, since the SRAM's pins and the tile boundary
