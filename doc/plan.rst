@@ -276,6 +276,14 @@ their cause*, section The hold budget of a key bit). The layout therefore:
   flat hold by 1.5 ps. With 10 ps the two lie 1.0 ps apart on the built
   layout. The tiles' scan outputs into the ``scan_out`` ports lose that
   setup, and the sign-off's setup at SS is 43.8 ps;
+* delays a key register group only when it lacks more than a delay buffer
+  adds (``clock_key_tolerance``, 22 ps at SS). The other groups take a
+  buffer once they lack 10 ps. With the spares in, four of the eight key
+  slices lacked 12 to 13 ps, took a buffer of about 22 ps and landed 10 ps
+  after their target, so every bit of those slices needed a second hold
+  cell (1,046 on the key inputs). Left alone, the key registers lie within
+  37 ps of the mean at SS (a tag register the farthest), inside the
+  41.7 ps;
 * repairs hold only at ends under the margin. The repair otherwise keeps
   slack in hand at ends that meet the margin too, and in release 1.1 it put
   1,285 cells on the global routes for 52 ends that missed;
@@ -520,15 +528,20 @@ all. Groups at the ends of the bands serve two bands at once. Groups are
 chosen by a greedy cover (each new group where it covers the most logic
 cells that no group covers yet) and then merged in pairs wherever one place
 covers what two covered alone. On release 1.2 that gives 18 to 19 groups.
+The built layout has 18: one in the left strip, eight in the bottom strip,
+six in the central channel, two in the vertical channel between tiles 6 and
+7 (beside the isolation and handshake registers there), and the result
+group in the right strip. ``flow/spares/regions.csv`` holds these counts
+for the spare check.
 
 The result registers (the 97 registers of ``res_valid``, ``res_action`` and
 ``res_tag``, x = 390 to 422 um, y = 97 to 124 um) need 16 spare flops within
 30 um. Their centroid lies over the SRAM, so the result group stands at the
 mouth of the central channel beside the SRAM (about x = 398.5 um,
 y = 110.7 um), where its farthest result register is 27 um away. It carries
-12 flops on top of the usual mix. With 19 groups the top's spares take
-62.8 um2, 4.5% of its 1,407.5 um2 of standard cells, against 5%. The strips
-and channels take them without a change of outline.
+12 flops on top of the usual mix. The 18 groups take 59.7 um2, 4.2% of
+release 1.2's 1,407.5 um2 of standard cells, against 5%. The strips and
+channels take them without a change of outline.
 
 Placement
 ~~~~~~~~~
