@@ -734,6 +734,51 @@ still enabled return all-zero actions (drop) until their entries are written
 again. A core reset ends a March at once and clears ``bist_done`` and
 ``bist_fail``.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in the metal and via layers alone
+(*Eumelanin-PFE plan*, section Spare cells). ``make handoff`` writes a list
+of each level's spares, ``pfe_tile_spares.csv`` and
+``eumelanin_pfe_spares.csv`` in ``build/handoff/``, with every spare's
+instance, cell, group, region, origin and orientation, and the net that each
+input is tied to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Each group
+   * - ``pfe_tile``
+     - 9
+     - one in each cell of a 3 x 3 grid over the core, at the centroid of
+       that cell's logic
+     - 2 scan flops, 8 gates, an inverter, a buffer and a tie-low cell
+   * - ``eumelanin_pfe``
+     - 18
+     - left strip 1, bottom strip 8, central channel 6, the vertical channel
+       between tiles 6 and 7 2, and the result group beside the SRAM
+     - 4 scan flops (16 in the result group), 12 gates, an inverter, a
+       buffer, a clock gate and a tie-low cell
+
+Instances are named ``spare_g<NN>_<role><k>`` (for example
+``spare_g03_nand2``), and every input of a group is on the net
+``spare_g<NN>_tie_lo`` of its tie cell ``spare_g<NN>_tie0``. Outputs have no
+net. The spares are fixed in place, and the gates, tie cells and tie nets
+carry ``dont_touch``, which a change script clears on what it rewires.
+
+A metal change takes a spare into use by moving its inputs from the tie net
+to the new nets and giving its output a net. A spare flop's clock pin must go
+to a leaf net of the tree within reach (a clock gate's output or a leaf
+buffer's), which adds one sink to that net, and its scan input and enable
+either stay tied, so that the flop is not scanned, or link it into the
+nearest chain, which makes that chain one flop longer and must be told to
+the test program. The tile is one master placed eight times, so a change
+inside it changes all eight copies, and the spares of tiles 4 to 7 are on
+``VDD_SW``. The top's spares are on ``VDD``.
+
 What is open
 ------------
 
