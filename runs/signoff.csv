@@ -4,7 +4,7 @@ eumelanin_pfe,bench_march_cycles,1293
 eumelanin_pfe,bench_results_per_cycle,1
 eumelanin_pfe,bench_sustained_from_ns,2450.3
 eumelanin_pfe,bench_sustained_to_ns,4449.5
-eumelanin_pfe,cell_area_um2,1407.48
+eumelanin_pfe,cell_area_um2,1466.41
 eumelanin_pfe,core_area_um2,89159.6
 eumelanin_pfe,die_area_um2,89616.8
 eumelanin_pfe,excepted_endpoints,46
@@ -22,7 +22,7 @@ pfe_tile,bench_march_cycles,1293
 pfe_tile,bench_results_per_cycle,1
 pfe_tile,bench_sustained_from_ns,2450.3
 pfe_tile,bench_sustained_to_ns,4449.5
-pfe_tile,cell_area_um2,4001.45
+pfe_tile,cell_area_um2,4016.72
 pfe_tile,core_area_um2,7005.69
 pfe_tile,die_area_um2,7371.94
 pfe_tile,excepted_endpoints,0
