@@ -574,3 +574,84 @@ output paths), so they show the extraction's share, not the sign-off's
 figure. With the five entries in ``known_differences.toml`` the read passed
 (22 checks, none failed), and ``make chip-read-bad`` again saw each of its
 bad inputs fail with its own line.
+
+Read of the release 1.3 views
+-----------------------------
+
+On the top rebuilt with its spare cells, ``make handoff`` read the new views
+against the top's whole sign-off run, and one group failed at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - View (ps)
+     - Sign-off (ps)
+     - Difference (ps)
+   * - handshake and scan outputs on ``clk_pm``
+     - setup SS
+     - 4,742.6 (``pm_off_ack``)
+     - 4,749.4 (``pm_off_ack``)
+     - -6.8
+   * - handshake and scan outputs on ``clk_pm``
+     - hold FF
+     - 85.6 (``pm_off_ack``)
+     - 80.4 (``pm_off_ack``)
+     - +5.2
+
+We timed ``pm_off_ack`` in two ``sta`` sessions for each corner, one corner
+loaded, on the hand-off netlist with the sign-off's Liberty and
+``func.sdc``. The path starts at ``u_power.state[2]``, which is also the
+sign-off's reference register for ``clk_pm`` at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flow's SPEF (ps)
+     - Sign-off's SPEF (ps)
+   * - setup SS
+     - 4,746.9
+     - 4,749.4
+   * - hold FF
+     - 81.4
+     - 80.4
+
+The sessions with the sign-off's SPEF repeat the sign-off's slacks exactly.
+In these sessions the launch register is the reference register, so its
+clock arrival cancels and the 2.5 and 1.0 ps are the data path's, which is
+longer on the flow's SPEF. The same SPEF brings the clock to
+``u_power.state[2]`` 3.2 ps earlier at SS (103.1 against 106.3 ps) and
+1.6 ps earlier at FF, so the arrival at the port moves by less than 1 ps.
+The view carries that arrival in its clock-to-output arc, and it agrees with
+the sign-off within 0.2 ps (332.1 and 331.9 ps at SS, 140.1 and 140.0 ps at
+FF). Its required time does not, because the view counts the budget from the
+notes:
+
+* The notes' *Clock arrival at the reference register* still gives the
+  release 1.2 figures for ``clk_pm``, 86.0 and 99.7 ps at SS and 46.5 and
+  53.6 ps at FF. The release 1.3 sign-off counts from 92.0 and 106.3 ps at
+  SS and 51.7 and 59.2 ps at FF (its ``NOTE`` lines in the read). The late
+  arrival is 6.6 ps apart at SS and the early one 5.2 ps at FF, which is the
+  whole difference.
+* With those four figures put into a copy of the notes outside the
+  repository, the same read gave -0.2 and +0.0 ps for this group and
+  passed (22 checks, none failed).
+
+Extraction is therefore not the cause, and no entry was added to
+``known_differences.toml``. The notes' table must be taken again from the
+release 1.3 sign-off. Its ``clk_core`` late arrivals are stale as well
+(472.7 against 477.4 ps at SS, 296.3 against 299.9 ps at FF), although every
+group on ``clk_core`` still agrees within 5 ps. The early ``clk_core``
+figures come from our own timing, as the notes say, and were not taken again.
+
+On the committed notes ``make chip-read THREADS=2`` still ends with ``chip
+read of the timing view: 22 checks, 2 failed`` (these two). ``make
+chip-read-bad THREADS=2`` ends with ``chip-read bad inputs: every case failed
+as it should``. The other groups read as follows. Key inputs differ by
+-6.0 ps and results by -6.6 ps, both within their known bounds, and the
+asynchronous inputs by +393.7 ps (known). The rest agree within 4.2 ps, the
+largest being ``scan_in[35]`` (+3.8 ps at SS, -4.2 ps at FF), which shifts by
+the same stale ``clk_pm`` arrivals and comes to -2.8 and +1.0 ps with the
+sign-off's figures.
