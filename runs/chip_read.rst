@@ -646,8 +646,14 @@ release 1.3 sign-off. Its ``clk_core`` late arrivals are stale as well
 group on ``clk_core`` still agrees within 5 ps. The early ``clk_core``
 figures come from our own timing, as the notes say, and were not taken again.
 
-On the committed notes ``make chip-read THREADS=2`` still ends with ``chip
-read of the timing view: 22 checks, 2 failed`` (these two). ``make
+On the notes as they then stood, ``make chip-read THREADS=2`` ended with
+``chip read of the timing view: 22 checks, 2 failed`` (these two). The
+notes' table was then taken again from the release 1.3 sign-off: the late
+arrivals from its ``NOTE`` lines, and the early ones (412.2 ps at SS and
+260.0 ps at FF for ``clk_core``, 92.0 and 51.7 ps for ``clk_pm``) from one
+session of ours a corner with the sign-off's parasitics and derates, which
+gave its late figures to 0.1 ps. The read then passed: ``chip read of the
+timing view: 22 checks, 0 failed``. ``make
 chip-read-bad THREADS=2`` ends with ``chip-read bad inputs: every case failed
 as it should``. The other groups read as follows. Key inputs differ by
 -6.0 ps and results by -6.6 ps, both within their known bounds, and the
