@@ -2,7 +2,7 @@ Eumelanin-PFE integration notes
 ===============================
 
 Eumelanin-PFE is a hard macro of 423.36 x 211.68 um in the ASAP7 kit
-(*Clean-checkout sign-off and release 1.2*). It sits between the parser and
+(*Clean-checkout sign-off and release 1.3*). It sits between the parser and
 the capture DMA queue manager, takes one header key per cycle of
 ``clk_core`` (1.2 GHz) and returns the action record and the packet's tag 12
 cycles later. The block is bumped over its area on three nets. Tiles 4 to 7
@@ -13,14 +13,17 @@ These notes are for the team that places the block in the capture card's
 chip. The behaviour at the ports is specified in *Eumelanin-PFE interface*,
 and the floorplan, clocking and budgets are derived in *Eumelanin-PFE plan*.
 Figures name the run record behind them. The timing, clock, power and drop
-figures come from runs on the layouts of release 1.2, whose tile is that of
-release 1.1.
+figures come from runs on the layouts of release 1.3, for which both levels
+were rebuilt with spare cells. A figure measured on an earlier release says
+so where it appears.
 
-Both levels are signed off. A clean-checkout ``make signoff`` at commit
-``ed49746`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
+Release 1.2 was signed off at both levels. A clean-checkout ``make signoff``
+at commit ``ed49746`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
 ``eumelanin_pfe``, and the release runs of both levels passed
-(*Clean-checkout sign-off and release 1.2*). No pending row remains at
-either level.
+(*Clean-checkout sign-off and release 1.2*). The clean-checkout sign-off and
+the release runs of release 1.3 are kept in *Clean-checkout sign-off and
+release 1.3*, and the release 1.3 figures of these notes are those of its
+whole runs.
 
 Views and make targets
 ----------------------
@@ -146,7 +149,7 @@ delay is 0.
 
 A chip-level run with an ideal clock at the block's clock pins refers the
 budgets to that pin with the arrivals below: at SS the key's maximum input
-delay is 472.7 + 330 ps, and at FF its minimum input delay is 256.6 ps. An
+delay is 477.4 + 330 ps, and at FF its minimum input delay is 260.0 ps. An
 output's maximum delay becomes the budget less the late arrival, and its
 minimum delay the early arrival negated. ``make chip-read`` reads the table
 from this section and times the views so (*Chip-level read of the top's
@@ -161,22 +164,22 @@ views*).
      - ``clk_pm`` early
      - ``clk_pm`` late
    * - SS
-     - 407.5
-     - 472.7
-     - 86.0
-     - 99.7
+     - 412.2
+     - 477.4
+     - 92.0
+     - 106.3
    * - FF
-     - 256.6
-     - 296.3
-     - 46.5
-     - 53.6
+     - 260.0
+     - 299.9
+     - 51.7
+     - 59.2
 
-The arrivals are those of the routed top of release 1.2 in its own
-sign-off (*Top hold cells at their cause*). The reference registers there
-are ``u_gather.gathered[111]`` at SS and ``u_align.column0_edge8[4]`` at FF
-for ``clk_core``, and ``u_power.state[2]`` at SS and
-``u_power.u_off_req_sync.first_stage`` at FF for ``clk_pm``; the sign-off
-picks them in each corner on its own. The late arrivals at SS and FF appear in the sign-off's setup
+The arrivals are those of the routed top of release 1.3 in its own
+sign-off (*Clean-checkout sign-off and release 1.3*). The reference
+registers there are ``u_align.column0_edge9[31]`` at SS and
+``u_gather.gathered[37]`` at FF for ``clk_core``, and ``u_power.state[2]``
+at both corners for ``clk_pm``; the sign-off picks them in each corner on
+its own. The late arrivals at SS and FF appear in the sign-off's setup
 reports, and the early ones come from our own timing of the same netlist
 with the sign-off's parasitics and constraints.
 
@@ -243,6 +246,8 @@ their clock-to-output arcs are nominal. A chip-level run therefore derates
 the views' delay arcs by 5% (``set_timing_derate -cell_delay``, 0.95 early
 and 1.05 late) and leaves their check arcs alone. Without it the outputs on
 ``clk_core`` came out 30 to 41 ps optimistic at SS and 17 to 23 ps at FF.
+That comparison was made once, on the views of release 1.0, and has not been
+repeated since (*Chip-level read of the top's views*).
 The views are written with ``test_mode`` and ``scan_en`` free, so that they
 carry the shift arcs too. A case analysis on those pins at the level above
 does not reach the arcs inside a Liberty cell, and ``scan_out[35:32]``,
@@ -271,13 +276,14 @@ level into a two-flop synchronizer. Note that ``test_mode`` and ``scan_en``
 are held by case analysis in every mode, so no path from them is timed, and
 they should only change while the clocks are stopped.
 
-With these budgets the routed top meets setup by +43.8 ps at SS and hold by
-+10.1 ps at FF in ``func`` and ``func_swoff``, and setup by +1,900.8 ps at SS
+With these budgets the routed top meets setup by +48.9 ps at SS and hold by
++10.1 ps at FF in ``func`` and ``func_swoff``, and setup by +1,846.9 ps at SS
 in ``shift``, the worst path of the sign-off's setup report in that mode
-(*Clean-checkout sign-off and release 1.2*). Timed flat over
-both levels, the worst slacks over all modes are +15.3 ps of setup at SS and
-+6.8 ps of hold at FF, with every endpoint timed in every mode (*Flat timing
-check*, section Shift mode times every endpoint).
+(*Clean-checkout sign-off and release 1.3*). Timed flat over both levels,
+the worst slacks over all modes are +18.1 ps of setup at SS and +7.2 ps of
+hold at FF, with every endpoint timed in every mode (*Clean-checkout
+sign-off and release 1.3*). The way the flat timing covers every endpoint is
+described in *Flat timing check*, section Shift mode times every endpoint.
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -308,8 +314,8 @@ budgets count from the mean arrival at the tile's registers in the same way.
      - 2,500
 
 Tile inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with
-4 fF. The routed tile meets setup by +21.4 ps at SS and hold by +6.5 ps at
-FF (*Clean-checkout sign-off and release 1.2*).
+4 fF. The routed tile meets setup by +23.4 ps at SS and hold by +5.6 ps at
+FF (*Clean-checkout sign-off and release 1.3*).
 
 Clock insertion delay
 ---------------------
@@ -327,21 +333,21 @@ tree in the bottom strip.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 425.4 to 492.0
-     - 66.6
+     - 425.8 to 487.3
+     - 61.5
    * - FF
-     - 267.4 to 325.4
-     - 58.0
+     - 268.3 to 316.6
+     - 48.2
 
 These figures come from the clock tree check of ``make checks`` on the
-release 1.2 layouts (*Top hold cells at their cause*). They are flat over
-all 55,349 registers of both levels, with the 5% late derate, and leave the
-SRAM's clock pin out. The earliest register is a key register of the input
-stage (``u_ingress.in_tag[4]``) at both corners, and the latest is
-``u_ingress.settle_count[0]`` at both. The registers that capture the key
-get their clock 35 ps (at SS) before the top's other registers, so that the
-key's minimum input delay of 0 needs less hold padding inside the block;
-they stay within 32 ps of the mean that the budgets count from.
+release 1.3 layouts (*Clean-checkout sign-off and release 1.3*). They are
+flat over all 55,349 registers of both levels, with the 5% late derate, and
+leave the SRAM's clock pin out. The earliest register is a key register of
+the input stage (``u_ingress.in_tag[10]``) at both corners, and the latest
+is ``u_sideband.entry_write_q[9]`` at both. The registers that capture the
+key get their clock 35 ps (at SS) before the top's other registers, so that
+the key's minimum input delay of 0 needs less hold padding inside the block.
+They stay within 37 ps of the mean that the budgets count from.
 
 The reference registers of the port budgets are those whose arrival lies
 nearest the mean arrival at the top's own registers, which the sign-off
@@ -356,30 +362,29 @@ and capturing registers against.
      - ``clk_core`` port register furthest from the mean
      - ``clk_pm``
    * - SS
-     - 440.3
-     - 32.1
-     - 93.0
+     - 445.9
+     - 36.8
+     - 99.2
    * - TT
-     - 335.7
-     - 24.8
-     - 65.5
+     - 340.0
+     - 27.8
+     - 71.2
    * - FF
-     - 276.5
-     - 23.6
-     - 50.4
+     - 279.9
+     - 22.3
+     - 55.5
 
-The table is from the top's whole sign-off run of release 1.2 (*Top hold
-cells at their cause*). The ``clk_core`` port register furthest from the
-mean is ``u_ingress.in_tag[4]`` at SS and TT and ``u_align.iso_column2`` at
-FF. The ``clk_pm`` port registers lie within 0.9 ps of their mean at every
-corner. No check
-reports the longest ``clk_pm`` insertion delay or its skew over all
+The table is from the top's whole sign-off run of release 1.3
+(*Clean-checkout sign-off and release 1.3*). The ``clk_core`` port register
+furthest from the mean is ``u_ingress.in_tag[10]`` at every corner. The
+``clk_pm`` port registers lie within 0.71 ps of their mean at every corner.
+No check reports the longest ``clk_pm`` insertion delay or its skew over all
 registers.
 
 A chip-level run that reads the top's Liberty view sees the tree as a
-``clk_core`` insertion delay of 468.6 ps at SS, 368.4 ps at TT and 310.0 ps
-at FF, and a ``clk_pm`` one of 64.6, 49.9 and 41.7 ps, taken at the smallest
-slew and load of each table (release 1.2 views).
+``clk_core`` insertion delay of 464.0 ps at SS, 360.8 ps at TT and 301.6 ps
+at FF, and a ``clk_pm`` one of 66.5, 52.9 and 44.8 ps, taken at the smallest
+slew and load of each table (release 1.3 views).
 
 Resets
 ------
@@ -424,7 +429,8 @@ test first.
 
 The four-state reset run held both resets low for exactly the minimum
 length from an unknown state, and the control outputs were known from the
-end of the reset on (*Isolation and reset checks*).
+end of the reset on (*Isolation and reset checks*). It passed again on the
+release 1.3 netlists (*Clean-checkout sign-off and release 1.3*).
 
 Rails, bumps and currents
 -------------------------
@@ -440,32 +446,32 @@ Rails, bumps and currents
    * - ``VDD``
      - the top's logic, the SRAM, tiles 0 to 3
      - 20
-     - 1.21% (7.60 mV)
-     - 1.84%
+     - 1.27% (8.02 mV)
+     - 1.91%
    * - ``VDD_SW``
      - tiles 4 to 7
      - 16
-     - 1.12% (7.04 mV)
-     - 1.73%
+     - 1.11% (7.01 mV)
+     - 1.71%
    * - ``VSS``
      - all
      - 32
-     - 1.80% (11.3 mV)
-     - 2.61%
+     - 1.78% (11.2 mV)
+     - 2.59%
 
 The sign-off takes power and drop at SS (0.63 V) in mode ``func`` with all
 tiles on, over the sustained window of the workload run (one key a cycle,
 2,450.3 to 4,449.5 ns), which is the peak workload of the requirements. On
-that window the block draws 86.15 mW with its eight tiles, about 137 mA at
+that window the block draws 86.09 mW with its eight tiles, about 137 mA at
 0.63 V, all of which returns through ``VSS``. The sign-off's power report
-does not split by supply, but each tile counts in it with the 8.73 mW of
-its own run, so ``VDD_SW`` carries the four switched tiles, 34.9 mW (about
-55 mA), and ``VDD`` the rest, 51.2 mW (about 81 mA). The SRAM counts with its Liberty power plus 4 mW that
-the sign-off limits add, about 7.4 mW in all. Its model is typical-only, so
-that share is an estimate. The figures are from *Clean-checkout sign-off and
-release 1.2*.
+does not split by supply, but each tile counts in it with the 8.69 mW of
+its own run, so ``VDD_SW`` carries the four switched tiles, 34.8 mW (about
+55 mA), and ``VDD`` the rest, 51.3 mW (about 81 mA). The SRAM counts with
+its Liberty power plus 4 mW that the sign-off limits add, about 7.4 mW in
+all. Its model is typical-only, so that share is an estimate. The figures
+are from *Clean-checkout sign-off and release 1.3*.
 
-Inside a tile the drop is 0.27% on ``VDD`` and 0.30% on ``VSS``. The limits
+Inside a tile the drop is 0.26% on ``VDD`` and 0.29% on ``VSS``. The limits
 are 2% in the top and 0.4% in a tile, which add up to 3% at 1.25 times the
 workload (*Eumelanin-PFE plan*, section Power grid and IR drop). ``make
 check-ir-budget`` adds the tile's drop to each rail of the top and scales
@@ -595,7 +601,8 @@ second sends writes at tiles 4 to 7 while they are off, with the rail up and
 then down. None reached the tiles, and all 1,768 lookups were correct. Both
 runs keep writes out of the power-up window above, and neither covers a
 power-down started by ``pm_pgood`` falling or a reset during a power
-cycle.
+cycle. All three runs gave the same counts on the release 1.3 netlists
+(*Clean-checkout sign-off and release 1.3*).
 
 Power intent
 ------------
@@ -666,14 +673,14 @@ The block has full scan with 36 chains, each on one clock. Scan flops have
    * - 32, 33, 34
      - the top's chains
      - ``clk_core``
-     - 588, 588, 589
+     - 589, 587, 589
    * - 35
      - power sequencer and its synchronizers' outputs
      - ``clk_pm``
      - 13
 
 The lengths are those that the scan shift check traced on the final layouts
-(*Clean-checkout sign-off and release 1.2*).
+(*Clean-checkout sign-off and release 1.3*).
 
 To shift, ``test_mode`` and ``scan_en`` are held high and the chains are
 clocked at up to 200 MHz. ``test_mode`` opens the clamps, so the chains of
@@ -685,13 +692,13 @@ tiles' reset from the core reset alone. Because the clamps are open,
 The scan shift check shifted a pattern through every chain of the final
 layouts in the simulator, the ``clk_core`` chains with ``clk_pm`` stopped and
 then chain 35 with ``clk_core`` stopped (*Scan shift check*, and
-*Clean-checkout sign-off and release 1.2*). That simulation has zero delays.
+*Clean-checkout sign-off and release 1.3*). That simulation has zero delays.
 The shift timing comes from the flat timing check, which in mode ``shift``
 times every endpoint, the functional paths at the shift clocks included. It
-gives setup +1,905.1 ps at SS and hold +6.8 ps at FF on the release 1.2
-layouts (*Clean-checkout sign-off and release 1.2*). Capture is neither simulated nor
-timed as a separate mode, and we deliver no test patterns or fault
-coverage. The SRAM is covered by its memory test.
+gives setup +1,839.5 ps at SS and hold +7.2 ps at FF on the release 1.3
+layouts (*Clean-checkout sign-off and release 1.3*). Capture is neither
+simulated nor timed as a separate mode, and we deliver no test patterns or
+fault coverage. The SRAM is covered by its memory test.
 
 Memory test
 -----------
@@ -728,7 +735,7 @@ The action table has a March C- test (1,280 operations over 128 words).
 
 A March takes 1,293 to 1,300 cycles from ``bist_run`` rising to
 ``bist_done``, about 1.08 us at most at 1.2 GHz. The testbench measured
-1,293 cycles (*Clean-checkout sign-off and release 1.2*). The default
+1,293 cycles (*Clean-checkout sign-off and release 1.3*). The default
 action, the tiles and the power state are untouched, so filters that are
 still enabled return all-zero actions (drop) until their entries are written
 again. A core reset ends a March at once and clears ``bist_done`` and
