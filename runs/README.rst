@@ -6,7 +6,8 @@ below gives its figures, roughly in the order the runs were made. A record
 whose later runs decided something again has one row for each of them, named
 by the record's section. Every row down to the top's first whole sign-off run
 (started at 21:52) is from 2026-12-25, and every row after it, from the top
-of 02:17 on, is from 2026-12-26.
+of 02:17 on, is from 2026-12-26, and the rows of release 1.3, from the
+spare cells' first build (23:18) on, run into 2026-12-27.
 
 A figure is given only where the record states it. "not recorded" marks a
 figure that the record does not give, and "n/a" one that the run has no use
@@ -22,7 +23,9 @@ rebuilt grid (*Top grid inside the outline*) and the tile's from its run on
 the sharper bench (*Tile sign-off, whole runs*), with the tile's power from
 its run over the workload's sustained window (*Static drop over both
 levels*). The clean-checkout sign-off of release 1.1 matched every recorded
-figure.
+figure. Release 1.3 recorded the placement figures of both levels again,
+since the spares raise the cell area (*Clean-checkout sign-off and release
+1.3*).
 
 .. list-table::
    :header-rows: 1
@@ -631,3 +634,46 @@ figure.
      - 0 router violations
      - n/a
      - five groups measured again and listed; 22 checks pass
+   * - *Repair buffers of release 1.3*
+     - both
+     - stage checkpoints, global-route repair rerun without crosstalk buffering
+     - +18.5 (buffering on), +20.8 (off)
+     - n/a
+     - +8.0 (on), +9.3 (off)
+     - 0 (global route)
+     - n/a
+     - n/a
+     - top 5,652 repair buffers, 3,072 from the global routes' crosstalk
+       buffering; off, that stage inserts 9; tile 2,702
+   * - *Spare cells in both levels*, first build
+     - both
+     - routed, ``timing`` and ``design,structure,equiv`` groups
+     - tile +23.4, top +16.4
+     - 0.0
+     - tile +5.6, top +9.1
+     - 0 (global route)
+     - 0 router violations
+     - spares 15.6 and 59.7 um2
+     - top hold cells 1,440 (key inputs 1,046), four key slices padded past
+       their target
+   * - *Spare cells in both levels*, key groups' own tolerance
+     - top
+     - routed, ``timing`` group
+     - +48.9
+     - 0.0
+     - +10.1
+     - 0 (global route)
+     - 0 router violations
+     - cell area 1,466.4 um2
+     - hold cells 992 (key inputs 614); port skew 36.8 ps; spare check passes
+   * - *Clean-checkout sign-off and release 1.3*
+     - both
+     - whole sign-off (clean checkout), ``--release``, ``make checks``,
+       hand-off
+     - tile +23.4, top +48.9
+     - 0.0
+     - tile +5.6, top +10.1
+     - 0 (global route)
+     - 0 deck markers
+     - cell area 4,016.7 and 1,466.4 um2
+     - ``SIGNOFF PASS`` at both levels, and at ``--release``
