@@ -28,6 +28,8 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/chip_read.mk
 include flow/repair_buffers.mk
+include flow/eco1.mk
+-include flow/eco1_bench.mk
 
 .PHONY: all
 all: gds

@@ -275,8 +275,9 @@ def result_registers(layout, lefs, ports):
     return sorted(registers), faults
 
 
-def bar(items, sources, radius, need, what):
-    """Worst item of a capacity bar: (passed, line)"""
+def bar(items, sources, radius, need, what, short_items=None):
+    """Worst item of a capacity bar: (passed, line). Items under the bar go
+    into short_items when a list is given."""
     if not items:
         return False, f"no cells to hold to the bar of {need} spare {what} within {radius:g} um"
     short = 0
@@ -286,6 +287,8 @@ def bar(items, sources, radius, need, what):
         within = sum(1 for distance in distances if distance <= radius)
         reach = distances[need - 1] if need <= len(distances) else math.inf
         short += within < need
+        if within < need and short_items is not None:
+            short_items.append((name, x, y))
         if worst is None or (within, -reach) < (worst[1], -worst[2]):
             worst = (name, within, reach, x, y)
     name, within, reach, x, y = worst
@@ -365,6 +368,10 @@ def check(arguments):
     print(f"spare check of {level} on {arguments.def_file}")
 
     spares = {name: component for name, component in layout.components.items() if name.startswith("spare_")}
+    used = {}
+    if arguments.used:
+        used = {row["instance"]: row["use"] for row in read_table(arguments.used, ("instance", "use"))}
+        print(f"spares in use by a metal change: {len(used)}, from {arguments.used}")
     unplaced = [name for name, component in layout.components.items()
                 if component["x"] is None and kind_of(name, component["master"], macros) in ("logic", "spare")]
     if unplaced:
@@ -447,6 +454,8 @@ def check(arguments):
         tie_net = f"spare_g{group}_tie_lo"
         tie_cell = f"spare_g{group}_tie0"
         for name, cell in sorted(cells.items()):
+            if name in used:
+                continue
             for pin, (direction, use) in sorted(lefs[cell["master"]]["pins"].items()):
                 if use in ("POWER", "GROUND"):
                     continue
@@ -483,7 +492,19 @@ def check(arguments):
         match = TIE_NET.match(net)
         if match and match.group(1) not in groups:
             faults.append(f"{net}: no group g{match.group(1)}")
-    report(2, "tie-offs", faults, f"{len(groups)} groups, " + (plural(len(faults), "fault") if faults else
+    for name in sorted(used):
+        if name not in spares:
+            faults.append(f"{name}: listed as in use, but no such spare")
+            continue
+        pins = [pin for pin, (direction, use) in lefs[spares[name]["master"]]["pins"].items()
+                if use not in ("POWER", "GROUND")]
+        if all(layout.net_of.get((name, pin), []) in ([], [f"spare_g{SPARE.match(name).group(1)}_tie_lo"])
+               for pin in pins):
+            faults.append(f"{name}: listed as in use, but still tied off")
+    in_use = f", {len(used)} in use by a metal change and left out" if used else ""
+    report(2, "tie-offs", faults, f"{len(groups)} groups{in_use}, " + (plural(len(faults), "fault") if faults else
+           "every other spare input on its own group's tie net, driven by its tie cell alone, and every output open"
+           if used else
            "every spare input on its own group's tie net, driven by its tie cell alone, and every output open"))
 
     # 3: no spare changed since the spare stage
@@ -510,15 +531,26 @@ def check(arguments):
              if kind_of(name, component["master"], macros) == "logic"]
     flops = [centre(cell, lefs) for cell in spares.values() if FLOP.match(cell["master"])]
     gates = [centre(cell, lefs) for cell in spares.values() if GATE.match(cell["master"])]
-    passed, line = bar(logic, flops, arguments.radius, arguments.flops, "flops")
-    report(4, "capacity, flops", [] if passed else [""], line)
-    passed, line = bar(logic, gates, arguments.radius, arguments.gates, "gates")
-    report(4, "capacity, gates", [] if passed else [""], line)
+    free_flops = [centre(cell, lefs) for name, cell in spares.items() if FLOP.match(cell["master"]) and name not in used]
+    free_gates = [centre(cell, lefs) for name, cell in spares.items() if GATE.match(cell["master"]) and name not in used]
+    bars = [("capacity, flops", logic, flops, free_flops, arguments.radius, arguments.flops, "flops", [])]
+    bars.append(("capacity, gates", logic, gates, free_gates, arguments.radius, arguments.gates, "gates", []))
     if arguments.result_ports:
         items = [(name, centre(layout.components[name], lefs)) for name in registers]
-        passed, line = bar(items, flops, arguments.result_radius, arguments.result_flops, "flops")
-        faults = result_faults + ([] if passed else [""])
-        report(4, "capacity, result registers", faults, line)
+        bars.append(("capacity, result registers", items, flops, free_flops, arguments.result_radius,
+                     arguments.result_flops, "flops", result_faults))
+    for title, items, sources, free, radius, need, what, extra in bars:
+        passed, line = bar(items, sources, radius, need, what)
+        report(4, title, extra + ([] if passed else [""]), line)
+        if not used:
+            continue
+        short = []
+        bar(items, free, radius, need, what, short)
+        print(f"     with the spares in use taken out: {plural(len(short), 'cell')} under the bar")
+        for name, x, y in short[:SHOWN]:
+            print(f"       {name} at ({x:.2f}, {y:.2f})")
+        if len(short) > SHOWN:
+            print(f"       and {len(short) - SHOWN} more")
 
     # 5: rails from the special nets
     faults = [] if spares else ["no spares"]
@@ -540,12 +572,15 @@ def check(arguments):
             writer.writerow(["instance", "cell", "group", "region", "x_um", "y_um", "orientation", "inputs"])
             for group, cells in sorted(groups.items()):
                 for name, cell in sorted(cells.items()):
+                    if name in used:
+                        continue
                     inputs = [f"{pin}={' '.join(layout.net_of.get((name, pin), [])) or 'open'}"
                               for pin, (direction, use) in sorted(lefs[cell["master"]]["pins"].items())
                               if direction == "INPUT" and use not in ("POWER", "GROUND")]
                     writer.writerow([name, cell["master"], f"g{group}", region_of[group], f"{cell['x']:.3f}",
                                      f"{cell['y']:.3f}", cell["orient"], " ".join(inputs)])
-        print(f"hand-off list of {len(spares)} spares in {arguments.list}")
+        print(f"hand-off list of {len(spares) - len(used)} spares in {arguments.list}" +
+              (f", less the {len(used)} in use" if used else ""))
 
     failed = [f"{number} {title}" for number, title, passed in results if not passed]
     if failed:
@@ -575,6 +610,7 @@ def main():
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--list", help="hand-off list of the spares (CSV)")
+    parser.add_argument("--used", help="spares that a metal change took into use (CSV: instance,use)")
     parser.add_argument("--spoil", choices=("group", "floating", "moved"),
                         help="write a bad copy of DEF to --out instead of checking it")
     parser.add_argument("--out")
