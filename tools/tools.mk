@@ -24,3 +24,6 @@ SIM_SEED := --seed
 SIM_GATES := -nospecify
 SIM_CELLS := -nospecify -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_RANDOM_START = --two-state=random:$(BENCH_SEED) --two-state-module $(BENCH_DUT)
+
+# Commands of the place-and-route tool's own, for a metal change's stage
+PNR_ECO_HOOKS := tools/layout_eco.tcl
