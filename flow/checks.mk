@@ -6,7 +6,7 @@
 CHECKS ?= $(BUILD)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v))
-SRAM_MODEL := tb/pfe_sram_fault_pkg.sv sim/fakeram7_128x64.sv
+SRAM_MODEL = $(CHECK_SRC)/tb/pfe_sram_fault_pkg.sv sim/fakeram7_128x64.sv
 CHECK_SEED ?= 1
 
 # Netlists, layouts and parasitics under check: the routed files once both
@@ -29,6 +29,10 @@ CHECK_TOP_DEF ?= $(TOP)/3_4_place.def
 CHECK_TOP_ROUTED_DEF ?= $(TOP_FINAL)/eumelanin_pfe.def
 CHECK_TILE_ROUTED_DEF ?= $(TILE_FINAL).def
 CHECK_SDC_DIR ?= constraints/eumelanin_pfe
+
+# Model and testbench sources of the four-state and scan runs; a functional
+# ECO points this at its patched copy
+CHECK_SRC ?= .
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-timing check-tree check-slvt check-iso check-reset
 .PHONY: check-power-cycle check-off-writes
@@ -65,8 +69,8 @@ check-scan-tile:
 	$(call cell_models,$(SCAN)/tile_cells.v)
 	@set -o pipefail; python3 scripts/scan_chains.py --top pfe_tile --models $(CELL_MODELS) --plusargs $(SCAN)/tile.lengths \
 	  $(CHECK_TILE_NETLIST) | tee $(SCAN)/tile_chains.log
-	$(SIM) $(SIM_GATES) $(KIT_CELLS) $(SCAN)/tile_cells.v $(CHECK_TILE_NETLIST) tb/scan/scan_shift_pkg.sv \
-	  tb/scan/tile_scan_tb.sv $(SIM_TOP) tile_scan_tb $(SIM_SEED) $(CHECK_SEED) $$(cat $(SCAN)/tile.lengths) \
+	$(SIM) $(SIM_GATES) $(KIT_CELLS) $(SCAN)/tile_cells.v $(CHECK_TILE_NETLIST) $(CHECK_SRC)/tb/scan/scan_shift_pkg.sv \
+	  $(CHECK_SRC)/tb/scan/tile_scan_tb.sv $(SIM_TOP) tile_scan_tb $(SIM_SEED) $(CHECK_SEED) $$(cat $(SCAN)/tile.lengths) \
 	  > $(SCAN)/tile.log 2>&1 || echo "simulator exit $$?" >> $(SCAN)/tile.log
 	$(call log_ends_in,$(SCAN)/tile.log,SCAN PASS,scan shift of pfe_tile)
 
@@ -74,9 +78,9 @@ check-scan-top:
 	@mkdir -p $(SCAN)
 	$(call cell_models,$(SCAN)/top_cells.v)
 	@set -o pipefail; python3 scripts/scan_chains.py --top eumelanin_pfe --models $(CELL_MODELS) --plusargs $(SCAN)/top.lengths \
-	  $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) | tee $(SCAN)/top_chains.log
+	  $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) | tee $(SCAN)/top_chains.log
 	$(SIM) $(SIM_GATES) $(KIT_CELLS) $(SCAN)/top_cells.v $(SRAM_MODEL) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
-	  tb/scan/scan_shift_pkg.sv tb/scan/top_scan_tb.sv $(SIM_TOP) top_scan_tb $(SIM_SEED) $(CHECK_SEED) \
+	  $(CHECK_SRC)/tb/scan/scan_shift_pkg.sv $(CHECK_SRC)/tb/scan/top_scan_tb.sv $(SIM_TOP) top_scan_tb $(SIM_SEED) $(CHECK_SEED) \
 	  $$(cat $(SCAN)/top.lengths) > $(SCAN)/top.log 2>&1 || echo "simulator exit $$?" >> $(SCAN)/top.log
 	$(call log_ends_in,$(SCAN)/top.log,SCAN PASS,scan shift of eumelanin_pfe)
 
@@ -117,7 +121,8 @@ TIMING_CORNERS := SS FF
 TIMING_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode).$(corner)))
 sta_env = TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   TILE_SPEF=$(subst CORNER,$(1),$(TILE_SPEF_USED)) TOP_SPEF=$(subst CORNER,$(1),$(TOP_SPEF_USED)) \
-  PARASITICS="$(subst CORNER,$(1),$(PARASITICS))" TREE_BUILT=$(TREE_BUILT) SDC_DIR=$(CHECK_SDC_DIR)
+  PARASITICS="$(subst CORNER,$(1),$(PARASITICS))" TREE_BUILT=$(TREE_BUILT) SDC_DIR=$(CHECK_SDC_DIR) \
+  FIELD_REGISTERS="$(CHECK_FIELD_REGISTERS)"
 STA := sta -no_init -no_splash -threads 1 -exit
 
 .PHONY: $(addprefix check-timing-,$(TIMING_RUNS))
@@ -158,7 +163,7 @@ check-slvt:
 # netlist with the tile netlists inside
 ISO := $(CHECKS)/iso
 ISO_SOURCES = $(KIT_CELLS) $(SRAM_MODEL) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
-  model/pfe_model_pkg.sv tb/pfe_stimulus_pkg.sv tb/iso/iso_tb.sv
+  $(CHECK_SRC)/model/pfe_model_pkg.sv $(CHECK_SRC)/tb/pfe_stimulus_pkg.sv $(CHECK_SRC)/tb/iso/iso_tb.sv
 
 check-iso check-reset: check-%:
 	@mkdir -p $(ISO)
@@ -246,7 +251,8 @@ SPARE_BARS_TOP := --tiles pfe_tile --radius 30 --flops 4 --gates 12 \
   --result-ports res_valid,res_action,res_tag --result-radius 30 --result-flops 16
 
 SPARE_TILE = $(SPARE_CHECK) $(SPARE_BARS_TILE) --start $(SPARE_TILE_START)
-SPARE_TOP = $(SPARE_CHECK) $(SPARE_BARS_TOP) --lef $(TOP_TILE_LEF) --lef $(PLATFORM_LEF) --start $(SPARE_TOP_START)
+SPARE_TOP = $(SPARE_CHECK) $(SPARE_BARS_TOP) --lef $(TOP_TILE_LEF) --lef $(PLATFORM_LEF) --start $(SPARE_TOP_START) \
+  $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 check-spares:
 	@mkdir -p $(SPARES)

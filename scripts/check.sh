@@ -63,6 +63,11 @@ step "early sign-off, eumelanin_pfe" make top-early
 # Floorplan and scan targets
 step "floorplan and scan targets" make check-floorplan
 
+# ECO 1: the patches still apply, and its bench passes on the patched copy
+step "ECO 1 patches" make eco1-src
+step "ECO 1 function" signoff run signoff/eumelanin_pfe_eco1.toml -j 4 --only lock,design,bench \
+  --out build/signoff/check_eumelanin_pfe_eco1
+
 # Function results
 wait $tile_function
 status=$?

@@ -62,6 +62,38 @@ puts "unconstrained endpoints: $untimed"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
+# Paths into and out of named registers, such as those of a metal change
+set field_line ""
+if {[info exists ::env(FIELD_REGISTERS)] && [string trim $::env(FIELD_REGISTERS)] ne ""} {
+  set registers [get_cells $::env(FIELD_REGISTERS)]
+  set worst {}
+  foreach {way pins} [list into [get_pins -of_objects $registers -filter "direction == input"] \
+                           out_of [get_pins -of_objects $registers -filter "direction == output"]] {
+    foreach delay {max min} {
+      if {$way eq "into"} {
+        set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+      }
+      if {![llength $paths]} {
+        puts "FAIL $mode $corner: no $delay path $way the registers $::env(FIELD_REGISTERS)"
+        exit 1
+      }
+      set path [lindex $paths 0]
+      lappend worst [format "%s %s %.1f ps (%s to %s)" $way [expr {$delay eq "max" ? "setup" : "hold"}] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+      if {$way eq "into"} {
+        report_checks -to $pins -path_delay $delay -digits 1
+      } else {
+        report_checks -through $pins -path_delay $delay -digits 1
+      }
+    }
+  }
+  set field_line [join $worst "; "]
+  puts "field registers $mode $corner: $field_line"
+}
+
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]

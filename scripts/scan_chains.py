@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--models", required=True, help="folder of the kit's cell models")
 parser.add_argument("--plusargs", required=True)
+parser.add_argument("--used", help="spares that a metal change took into use (CSV: instance,use); their flops "
+                    "count as the design's own, and may stay off the chains only where the use says so")
 parser.add_argument("netlists", nargs="+")
 arguments = parser.parse_args()
 
@@ -128,10 +130,20 @@ for out in reversed(chains):
 
 # Spare flops stay off the chains until a metal change takes one into use:
 # their clock and scan pins are tied low until then
-own_flops = [name for cell, name, pins in top.instances if cell.startswith("SDFH") and not name.startswith("spare_")]
+used = {}
+if arguments.used:
+    import csv
+    with open(arguments.used, newline="") as file:
+        used = {row["instance"]: row["use"] for row in csv.DictReader(file)}
+own_flops = [name for cell, name, pins in top.instances
+             if cell.startswith("SDFH") and (not name.startswith("spare_") or name in used)]
 missed = sorted(set(own_flops) - set(on_chain))
+allowed = [name for name in missed if "off the scan chains" in used.get(name, "")]
+missed = [name for name in missed if name not in allowed]
 twice = len(on_chain) - len(set(on_chain))
 print(f"{arguments.top}: {len(own_flops)} scan flops of its own, {len(missed)} on no chain, {twice} on two chains")
+if used:
+    print(f"{arguments.top}: {len(allowed)} flops of a metal change off the chains, as listed: {' '.join(allowed)}")
 for name in missed[:10]:
     print(f"  on no chain: {name}")
 faults += len(missed) + twice

@@ -4,6 +4,7 @@
 
 source flow/eumelanin_pfe/load.tcl
 source flow/eumelanin_pfe/settings.tcl
+source $::env(ECO_HOOKS)
 
 set eco_dir $::env(ECO_DIR)
 set start $::env(ECO_START)
