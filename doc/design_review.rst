@@ -6,8 +6,9 @@ and worked concrete cases through it. Each row gives the failing case,
 its severity, the fix now in the plan or the specification, and the bench run
 (``+test=NAME`` of the top-level testbench) or flow run that covers it. Rows
 R2-1 to R2-3 come from a second reading of the plan, after the first fixes
-were in, and rows SP-1 to SP-9 from a reading of its section Spare cells by a
-reader who had no part in that section.
+were in, rows SP-1 to SP-9 from a reading of its section Spare cells by a
+reader who had no part in that section, and rows EC-1 to EC-10 from a reading
+of its section ECO 1 by a reader who had no part in that section or the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +201,93 @@ reader who had no part in that section.
        inputs.
      - Their reason is restated.
      -
+   * - EC-1
+     - medium
+     - The plan said the testbench asserts that a lookup never shares its
+       slot with an entry write or the memory test, which the ECO's register
+       relies on to take the filter number from the port's address. No such
+       assertion existed.
+     - The patched RTL asserts it at the table port (a lookup has neither
+       ``entry_write`` nor ``bist_active``), and the plan says so.
+     - Every run of the ECO's bench, on the patched RTL.
+   * - EC-2
+     - medium
+     - The plan's timing of the new paths gave no figures and pointed to a
+       record that did not exist yet, and the first routing trial was not
+       recorded.
+     - The plan gives the figures of the sign-off and flat runs, and the
+       ECO 1 record has the trial, its log lines and a before-and-after
+       table.
+     - ``make checks-eco1`` (flat timing with the new registers' paths) and
+       the ECO's sign-off run.
+   * - EC-3
+     - low
+     - Two existing paths that the ECO slows were not listed. The hit enable
+       gains 10 pins, and each ``res_action`` bit loses 15 to 17 ps at SS.
+       The SRAM's address pins lose up to 29 ps (bit 2), and bit 5 loses as
+       much as bit 1.
+     - Both are listed, with figures, and the SRAM's as estimates on its
+       typical-only view.
+     - The ECO's sign-off timing, against release 1.3's.
+   * - EC-4
+     - low
+     - The plan gave a long logic cone as the reason why hold into the new
+       registers is safe, but the shortest paths pass 3 to 4 cells from the
+       BIST address and the entry-write register, and the tighter hold path
+       is out of the new registers into ``res_action``.
+     - The reason and the paths are restated with their slacks.
+     - Flat timing at FF (``make checks-eco1``).
+   * - EC-5
+     - medium
+     - The 7 new registers are on no scan chain, so the ECO top is no longer
+       full scan, which the requirements ask for, and the chain trace left
+       every spare out and could not see it. In capture, ``res_action[22:16]``
+       load from non-scan state, which a pattern generator must mask.
+     - Listed as an unmet requirement in the plan and the README, with its
+       reason and cost. The chain trace takes the list of spares in use,
+       counts their flops as the design's own, and allows off-chain only
+       those that the list marks so.
+     - ``check-scan-top`` on the ECO netlist, and ``check-eco1-scan-bad``
+       (one flop in use but not marked), which must fail.
+   * - EC-6
+     - low
+     - Three statements were wrong in detail: 7 ``AO32`` lose scan
+       observability at A2 and A3, not 8; ``default_action[23]`` also drives
+       the dead inverter; B1 carried the true value of the default bit.
+     - Corrected.
+     -
+   * - EC-7
+     - low
+     - The router hook that the ECO stage needs was added to the top's hook
+       file, which every stage of the top's flow depends on, so make rebuilt
+       the whole release 1.3 top.
+     - The ECO's hook has a file of its own that only the ECO stage reads.
+       The start check still guards against a rebuilt base that differs.
+     - The ECO stage's start check, and ``eco1-wrong-start``.
+   * - EC-8
+     - low
+     - The plan said the router's global layer range stays as in the base,
+       while the ECO stage lowers the global router's range. It is the
+       detailed router's range that stays.
+     - Restated.
+     -
+   * - EC-9
+     - low
+     - The loss of spare capacity was not stated: with 7 of group g17's 16
+       flops in use, all 97 result registers fall below the 16-flop bar.
+     - Stated in the plan and the ECO 1 record, with what a later change on
+       the result path has left (9 flops in g17).
+     - The spare check on the ECO top (``check-spares`` in
+       ``make checks-eco1``).
+   * - EC-10
+     - low
+     - The plan gave no reason why the patched RTL keeps ``default_action``
+       64 bits wide when bits [23:16] are no longer read.
+     - The register still stores what a default-action write gives, as the
+       interface says, and the 8 registers stay in the layout, since a metal
+       change cannot remove them. Synthesis drops them from its own netlist,
+       and equivalence passes with them present.
+     - The ECO's equivalence and rtl checks.
 
 Points settled in the specification
 -----------------------------------

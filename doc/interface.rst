@@ -254,7 +254,11 @@ Action record and default action
 --------------------------------
 
 The table holds 128 entries of 64 bits, one for each filter. The design does
-not interpret the record and returns it as written.
+not interpret the record and returns it as written, except bits ``[23:16]``,
+which from release 1.4 carry the match field. The table entries and the
+default action still store these bits as written, but no longer return them.
+Release 1.3 and its RTL return bits ``[23:16]`` as written, like the rest of
+the record.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +269,12 @@ not interpret the record and returns it as written.
      - Capture (1) or drop (0)
    * - ``[15:1]``
      - Snap length in bytes
-   * - ``[23:16]``
-     - Reserved, returned as written
+   * - ``[23]``
+     - Match: 1 when a filter matched and the record is its table entry, 0
+       when the record is the default action
+   * - ``[22:16]``
+     - Number of the filter that matched (its bit of the match vector,
+       16t + f), 0 when none matched
    * - ``[31:24]``
      - DMA queue
    * - ``[63:32]``
@@ -274,7 +282,10 @@ not interpret the record and returns it as written.
 
 The result of a lookup is the entry of the lowest-numbered filter that
 matched. When no filter matched, it is the default action register, which
-resets to all zeros (drop). The table itself is not cleared by reset and
+resets to all zeros (drop). From release 1.4, a lookup whose lowest matching
+filter is 37 (filter 5 of tile 2) gets entry 37 with bits ``[23:16]`` at
+``0xA5``, and a lookup that matches nothing gets the default action with
+bits ``[23:16]`` at zero. The table itself is not cleared by reset and
 holds unknown data after power-up, so every entry must be written before its
 filter's OR mask is set.
 
