@@ -40,9 +40,3 @@ proc repair_routed {setup_margin hold_margin hold_args design_args} {
 proc route_violations {report} {
   detailed_route -check_only -output_drc $report
 }
-
-# Routing layers of some nets alone, which both routers keep to; ways into
-# pins may leave them
-proc keep_nets_to_layers {nets layers} {
-  set_net_routing -layers $layers $nets
-}
