@@ -177,3 +177,11 @@ check-eco1-scan-bad:
 	  > $(BUILD)/checks_eco1/scan_bad/chains.log 2>&1; status=$$?; \
 	grep -E 'on no chain' $(BUILD)/checks_eco1/scan_bad/chains.log | head -3; \
 	if [ $$status -eq 1 ]; then echo "chain trace: caught the unlisted flop"; else echo "chain trace: NOT caught (exit $$status)"; exit 1; fi
+
+# Registers whose fan-in cone differs between the base's synthesis and the
+# patched RTL's: the change that the edit list maps onto spares. A report.
+.PHONY: eco1-cones
+eco1-cones: $(ECO1_TOP)/1_synth/eumelanin_pfe.v $(TOP)/1_synth/eumelanin_pfe.v
+	@mkdir -p $(ECO1)
+	python3 scripts/eco_cones.py --models $(CELL_MODELS) --lef $(TOP_TILE_LEF) --lef $(PLATFORM_LEF) \
+	  $(TOP)/1_synth/eumelanin_pfe.v $(ECO1_TOP)/1_synth/eumelanin_pfe.v | tee $(ECO1)/cones.txt
