@@ -207,9 +207,11 @@ of its section ECO 1 by a reader who had no part in that section or the ECO.
        slot with an entry write or the memory test, which the ECO's register
        relies on to take the filter number from the port's address. No such
        assertion existed.
-     - The patched RTL asserts it at the table port (a lookup has neither
-       ``entry_write`` nor ``bist_active``), and the plan says so.
-     - Every run of the ECO's bench, on the patched RTL.
+     - Restated: the bench checks the field of every result against the
+       model, so a shared slot shows as a wrong field, and the exclusion is
+       not proved. An assertion at the table port was tried and fired before
+       reset in the runs that start from a random state.
+     - Every run of the ECO's bench; ``make eco1-bench-bad``.
    * - EC-2
      - medium
      - The plan's timing of the new paths gave no figures and pointed to a

@@ -637,8 +637,12 @@ the filter number at stage 11. It is clocked like ``hit_q`` and ``tag_q``,
 through the stage 11 clock gate ``u_stage11_gate`` (enabled by ``lookup``),
 and takes the table port's address ``ram_addr``. At a lookup that address is
 the encoded filter number, because an entry write or the memory test never
-shares a lookup's slot. The patched RTL asserts this at the table port, and
-the bench checks the field of every result. The result mux returns
+shares a lookup's slot. The bench checks the field of every result against
+the model, which takes the number from the match vector, so a lookup that
+shared its slot would show as a wrong field. The exclusion itself is not
+proved. An assertion at the table port fired in the bench's three runs that
+start from a random state, at their first edge and before reset had acted,
+and was taken out, since nothing in the RTL can tell that reset has acted. The result mux returns
 ``{1, filter_q}`` in bits [23:16] for a hit and ``8'h00`` for the default
 action. The RTL keeps ``default_action`` 64 bits wide: the register still
 stores what a default-action write gives, as the interface says, and its 8

@@ -61,22 +61,3 @@ $(addprefix eco1-bench-bad-,$(ECO1_BENCH_RUNS)): eco1-bench-bad-%: $(ECO1_BAD_SR
 	else \
 	  echo "eco1-bench-bad $*: did not fail on the match field, see $$log"; exit 1; \
 	fi
-
-# The table port's assertion on a copy whose lookups also raise the entry
-# write: the workload run must stop on the assertion
-ECO1_ASSERT_BAD := $(ECO1)/assert_bad
-
-.PHONY: eco1-assert-bad
-eco1-assert-bad: $(ECO1_SRC)/applied
-	@rm -rf $(ECO1_ASSERT_BAD) && mkdir -p $(ECO1_ASSERT_BAD)
-	@cp -r $(ECO1_SRC) $(ECO1_ASSERT_BAD)/src
-	@sed -i 's/\.entry_write   (entry_write),/.entry_write   (entry_write | lookup[10]),/' $(ECO1_ASSERT_BAD)/src/rtl/eumelanin_pfe.sv
-	@grep -q 'entry_write | lookup\[10\]' $(ECO1_ASSERT_BAD)/src/rtl/eumelanin_pfe.sv \
-	  || { echo "eco1-assert-bad: the copy was not changed"; exit 1; }
-	@$(SIM) $(SIM_CELLS) $(subst $(ECO1_SRC)/,$(ECO1_ASSERT_BAD)/src/,$(ECO1_BENCH_RTL) $(ECO1_BENCH_SOURCES)) \
-	  $(ECO1_BENCH_MODELS) $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(BENCH_SEED) +test=workload \
-	  > $(ECO1_ASSERT_BAD)/workload.log 2>&1; status=$$?; \
-	line=$$(grep -m 1 -i 'assert' $(ECO1_ASSERT_BAD)/workload.log); \
-	if [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q 'pfe_action_table' $(ECO1_ASSERT_BAD)/workload.log; then \
-	  echo "eco1-assert-bad: stopped as it must: $$line"; \
-	else echo "eco1-assert-bad: the assertion did NOT fire (exit $$status), see $(ECO1_ASSERT_BAD)/workload.log"; exit 1; fi

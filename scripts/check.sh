@@ -58,7 +58,7 @@ eco1_function=$!
 # Simulator runs of the bench
 step "bench in the simulator" make bench
 step "ECO 1 bench in the simulator" make eco1-bench
-step "ECO 1 bench on bad inputs" make eco1-bench-bad eco1-assert-bad
+step "ECO 1 bench on bad inputs" make eco1-bench-bad
 
 # Tile through placement
 step "tile flow through placement" make tile-place

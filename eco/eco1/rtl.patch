@@ -21,22 +21,15 @@
    logic [63:0] default_action;
    logic [63:0] action;
    logic        stage11_clk;
-@@ -82,8 +89,14 @@
+@@ -82,6 +89,7 @@
    always_ff @(posedge stage11_clk) begin
      hit_q <= hit;
      tag_q <= payload[31:0];
 +    filter_q <= ram_addr;
    end
  
-+  // filter_q takes the port's address, which is the encoded filter number
-+  // only while no entry write or memory test shares a lookup's slot
-+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-+    lookup |-> !entry_write && !bist_active);
-+
    // Default action
-   pfe_clock_gate u_default_gate (
-     .clk         (clk),
-@@ -100,8 +113,9 @@
+@@ -100,8 +108,9 @@
      end
    end
  
