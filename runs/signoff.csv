@@ -17,6 +17,24 @@ eumelanin_pfe,setup_slack_ns,0.043828
 eumelanin_pfe,synth_cells,4244
 eumelanin_pfe,timed_endpoints,23998
 eumelanin_pfe,wire_length_um,199018
+eumelanin_pfe_eco1,bench_latency_cycles,12
+eumelanin_pfe_eco1,bench_march_cycles,1293
+eumelanin_pfe_eco1,bench_results_per_cycle,1
+eumelanin_pfe_eco1,bench_sustained_from_ns,2450.3
+eumelanin_pfe_eco1,bench_sustained_to_ns,4449.5
+eumelanin_pfe_eco1,cell_area_um2,1466.41
+eumelanin_pfe_eco1,core_area_um2,89159.6
+eumelanin_pfe_eco1,die_area_um2,89616.8
+eumelanin_pfe_eco1,excepted_endpoints,46
+eumelanin_pfe_eco1,exceptions,15
+eumelanin_pfe_eco1,hold_slack_ns,0.010126
+eumelanin_pfe_eco1,max_delays_ns,15.8333
+eumelanin_pfe_eco1,period_ns,0.8333
+eumelanin_pfe_eco1,power_mw,86.1022
+eumelanin_pfe_eco1,setup_slack_ns,0.048894
+eumelanin_pfe_eco1,synth_cells,4227
+eumelanin_pfe_eco1,timed_endpoints,24019
+eumelanin_pfe_eco1,wire_length_um,201453
 pfe_tile,bench_latency_cycles,12
 pfe_tile,bench_march_cycles,1293
 pfe_tile,bench_results_per_cycle,1
