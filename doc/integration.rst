@@ -786,6 +786,96 @@ the test program. The tile is one master placed eight times, so a change
 inside it changes all eight copies, and the spares of tiles 4 to 7 are on
 ``VDD_SW``. The top's spares are on ``VDD``.
 
+ECO 1
+-----
+
+ECO 1 changes the routed release 1.3 top in metal and vias alone, so that
+the result record tells the queue manager which filter matched
+(*Eumelanin-PFE plan*, section ECO 1). At the ports only the meaning of
+``res_action[23:16]`` changes (*Eumelanin-PFE interface*, section Action
+record and default action):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``res_action``
+     - Release 1.3
+     - ECO 1
+   * - ``[23]``
+     - entry or default action as written
+     - 1 when a filter matched, 0 for the default action
+   * - ``[22:16]``
+     - entry or default action as written
+     - number of the filter that matched, 0 when none matched
+
+The pins, their timing budgets and every other field are unchanged. The
+ECO top's LEF abstract, its three SDC files and its UPF are byte for byte
+those of release 1.3. Its netlist, SPEF, GDS and Liberty views differ.
+
+``make handoff`` builds the ECO top's views in
+``build/handoff/eumelanin_pfe_eco1/``, with the same files and names as in
+``eumelanin_pfe/``, and ``make handoff-eco1`` builds them alone. They are
+checked like the base top's and read at the chip level in
+``build/handoff/chip_read_eco1/``, against the ECO top's own sign-off. The
+read takes the arrivals of `Budgets`_ as they stand and passed. Its 22
+checks of the timing view gave 17 passes, 5 known differences and no
+failure, as for release 1.3. The new registers move the mean ``clk_core``
+arrival by 0.04 ps at FF, so the sign-off picks ``u_gather.gathered[12]``
+there as its reference register, whose late arrival is 300.0 ps against the
+299.9 ps of the table. The other arrivals that the sign-off reports are
+those of the table.
+
+The spare list ``eumelanin_pfe_eco1_spares.csv`` holds the 364 spares that
+are still free. It leaves out the 8 that ECO 1 uses, all of the result group
+g17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Cell
+     - Use
+   * - ``spare_g17_flop0`` to ``spare_g17_flop6``
+     - ``SDFHx1``
+     - ``filter_q[0]`` to ``filter_q[6]``, on no scan chain
+   * - ``spare_g17_inv0``
+     - ``INVx1``
+     - address bit 1 of the SRAM in true polarity
+
+Group g17 keeps 9 of its 16 flops, so none of the 97 result registers has 16
+free spare flops within 30 um any more. Every other logic cell still has 4
+flops and 12 gates within its radius.
+
+The ECO top's whole sign-off (``signoff/eumelanin_pfe_eco1.toml``) passed
+on the working tree in the run of 08:57 to 10:26 with ``--record``, and in
+the clean checkout of release 1.4, the frozen check among its 30 checks (no
+change to the base layers, ports, pins, outline or clock tree beyond the 7
+new sinks that it lists, and none on V5 to M9). Its figures, beside those of
+release 1.3 (*Clean-checkout sign-off and release 1.3*; *Clean-checkout
+sign-off and release 1.4*):
+
+.. list-table:: Figures of the ECO top's whole sign-off run
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ECO 1
+   * - Setup at SS, worst
+     - +48.9 ps
+     - +48.9 ps
+   * - Hold at FF, worst
+     - +10.1 ps
+     - +10.1 ps
+   * - Power at SS, sustained window of the workload
+     - 86.09 mW
+     - 86.10 mW
+   * - Static drop (limit 2.0%)
+     - 1.27% ``VDD``, 1.11% ``VDD_SW``, 1.78% ``VSS``
+     - 1.27% ``VDD``, 1.11% ``VDD_SW``, 1.78% ``VSS``
+   * - Cells, routed
+     - 11,519, 372 of them spares
+     - 11,519, none added, removed, resized or moved, 364 spares free
+
 What is open
 ------------
 

@@ -6,8 +6,9 @@ below gives its figures, roughly in the order the runs were made. A record
 whose later runs decided something again has one row for each of them, named
 by the record's section. Every row down to the top's first whole sign-off run
 (started at 21:52) is from 2026-12-25, and every row after it, from the top
-of 02:17 on, is from 2026-12-26, and the rows of release 1.3, from the
-spare cells' first build (23:18) on, run into 2026-12-27.
+of 02:17 on, is from 2026-12-26, the rows of release 1.3, from the
+spare cells' first build (23:18) on, run into 2026-12-27, and the rows of
+ECO 1 and release 1.4 are from 2026-12-27.
 
 A figure is given only where the record states it. "not recorded" marks a
 figure that the record does not give, and "n/a" one that the run has no use
@@ -25,7 +26,8 @@ its run over the workload's sustained window (*Static drop over both
 levels*). The clean-checkout sign-off of release 1.1 matched every recorded
 figure. Release 1.3 recorded the placement figures of both levels again,
 since the spares raise the cell area (*Clean-checkout sign-off and release
-1.3*).
+1.3*). The ECO top's figures come from its whole run with ``--record`` on
+the working tree (*ECO 1 on the release 1.3 top*).
 
 .. list-table::
    :header-rows: 1
@@ -677,3 +679,45 @@ since the spares raise the cell area (*Clean-checkout sign-off and release
      - 0 deck markers
      - cell area 4,016.7 and 1,466.4 um2
      - ``SIGNOFF PASS`` at both levels, and at ``--release``
+   * - *ECO 1 on the release 1.3 top*, first ECO stage
+     - top
+     - ECO stage with the detailed router's layers lowered to M5
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 25,757 router violations
+     - no cell changed
+     - 2,505 nets routed anew; discarded
+   * - *ECO 1 on the release 1.3 top*, second ECO stage
+     - top
+     - ECO stage, the base's layers for the detailed router
+     - +16.8 (router's own timing)
+     - 0.0
+     - +12.1 (router's own timing)
+     - 0 (global route)
+     - 0 router violations
+     - no cell changed
+     - 4 touched nets with M6 jogs, failed by the wiring check
+   * - *ECO 1 on the release 1.3 top*, kept ECO stage
+     - top
+     - routed, ``logic`` and ``timing`` groups, ``make checks-eco1``
+     - +48.9
+     - 0.0
+     - +10.1
+     - 0 (global route)
+     - 0 router violations
+     - cell area as release 1.3
+     - 42 nets routed again, nothing on V5 and above; frozen and
+       equivalence pass; key inputs' flat hold 9.7 ps
+   * - *ECO 1 on the release 1.3 top*, whole run with the assertion
+     - top
+     - whole sign-off
+     - +48.9
+     - 0.0
+     - +10.1
+     - 0 (global route)
+     - not reached
+     - cell area as release 1.3
+     - bench 13 of 16: the table port's assertion fired before reset in the
+       three runs from a random state; the assertion was taken out
