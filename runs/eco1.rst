@@ -128,7 +128,7 @@ two tops: the SRAM's address pins lose up to 29 ps of setup at SS (bit 2,
 The key inputs' flat hold at FF fell from 10.5 to 9.7 ps, under the aim of
 10 ps. No wire of those paths changed. The port budgets count from the
 register whose arrival is nearest the mean, and the 7 new sinks moved the
-mean enough that the sign-off's helper picks another reference register
+mean enough that the sign-off's SDC procedure picks another reference register
 (``u_tile4/g_term[27].u_term.true_mask[17]`` in place of
 ``u_tile1/g_key[6].key[57]`` in the flat session), whose early arrival at
 FF is 0.8 ps later. Four key inputs are under 10 ps (9.69, 9.93, 9.96 and
