@@ -37,6 +37,13 @@ package pfe_stimulus_pkg;
     return key;
   endfunction
 
+  // Only the slice that comparator f reads, so that filters of one tile with
+  // different f mod 4 can match together
+  function automatic bit [511:0] with_slice_index(bit [511:0] key, int filter);
+    key[16*(4*(filter / FILTERS) + filter % 4) +: 16] = INDEX_BASE + 16'(filter);
+    return key;
+  endfunction
+
   // One filter per tile at most; a later filter of the same tile replaces an earlier one
   function automatic bit [511:0] index_key(int filters[$]);
     /* verilator no_inline_task */
@@ -260,6 +267,15 @@ package pfe_stimulus_pkg;
 
   function automatic bit [63:0] random_action();
     return {$urandom, $urandom};
+  endfunction
+
+  // Bits [23:16] are the complement of the match field that the result
+  // should carry, so a record that returns them as stored fails in every bit
+  function automatic bit [63:0] marked_action(int filter);
+    bit [63:0] action;
+    action = random_action();
+    action[23:16] = ~match_field(filter);
+    return action;
   endfunction
 
 endpackage
