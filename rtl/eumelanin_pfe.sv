@@ -122,6 +122,7 @@ module eumelanin_pfe (
     .switched_tile  (in_data[74]),
     .target         (in_data[79:76]),
     .switched_reset (switched_reset),
+    .test_mode      (test_mode),
     .lookup         (start_lookup),
     .tile_write     (start_tile_write),
     .entry_write    (start_entry_write),

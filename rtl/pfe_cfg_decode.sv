@@ -8,6 +8,7 @@ module pfe_cfg_decode (
   input  logic        switched_tile,
   input  logic [3:0]  target,
   input  logic        switched_reset,
+  input  logic        test_mode,
   output logic        lookup,
   output logic        tile_write,
   output logic        entry_write,
@@ -24,8 +25,10 @@ module pfe_cfg_decode (
   assign config_packet = in_valid & in_cfg;
   assign lookup = in_valid & ~in_cfg;
 
-  // A write to tiles 4 to 7 is dropped while they are held in reset
-  assign tile_write = config_packet & (target == TARGET_TILE) & ~(switched_tile & switched_reset);
+  // A write to tiles 4 to 7 is dropped while they are held in reset, which
+  // in test_mode only the core reset does
+  assign tile_write = config_packet & (target == TARGET_TILE)
+                    & ~(switched_tile & switched_reset & ~test_mode);
   assign entry_write = config_packet & (target == TARGET_ENTRY);
   assign default_write = config_packet & (target == TARGET_DEFAULT);
 

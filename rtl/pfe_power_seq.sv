@@ -1,9 +1,9 @@
 // Power sequencer for the switched tiles, on clk_pm.
 // Powering down, it asks the core side for isolation, then for the switched
-// reset, and raises pm_off_ack once both are acknowledged. Powering up takes
-// the two steps back in reverse order and then drops pm_off_ack. The state bits
-// are the requests and pm_off_ack themselves, so every crossing starts at a
-// flop and changes one bit at a time.
+// reset, and raises pm_off_ack once both are acknowledged; its reset starts
+// it in the second step. Powering up takes the two steps back in reverse
+// order and then drops pm_off_ack. The state bits are the requests and
+// pm_off_ack themselves, so every crossing starts at a flop.
 module pfe_power_seq (
   input  logic clk,
   input  logic rst,
@@ -98,9 +98,15 @@ module pfe_power_seq (
     endcase
   end
 
+  // In reset the sequencer asks for isolation and the switched reset, as in
+  // the second step of a power-down, and enters Off only once the core side
+  // reports the switched reset, which it applies behind both clamps. The
+  // report is trusted only from the second reset edge on, when the requests
+  // have stood for a clk_pm cycle, so a report left from before the reset
+  // cannot raise pm_off_ack ahead of the clamps. In Off it stays in Off.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= OFF;
+      state <= (state[1] && reset_ack_synced) ? OFF : RESETTING;
     end else begin
       state <= state_next;
     end
