@@ -100,7 +100,9 @@ Top ports
      - 1
      - static
      - Scan test. Forces isolation off and takes the switched tiles' reset
-       from the core reset alone. Low in functional use.
+       from the core reset alone. Low in functional use. The power handshake
+       runs as in functional use, but ``pm_off_ack`` then does not mean
+       that the tiles are isolated, and ``VDD_SW`` must stay up.
    * - ``scan_en``
      - in
      - 1
@@ -367,7 +369,7 @@ reset at the edges P+2 to Q+1.
      - Clears
      - Keeps
    * - ``rst_core_n``
-     - Low at 4 rising edges of ``clk_core``, at least 3.4 ns
+     - Low at 4 rising edges of ``clk_core`` (a pulse of unknown phase needs 3.4 ns)
      - Every valid bit of the pipeline and every result in flight, the OR
        masks of all eight tiles, the default action (to zero), the memory
        test with ``bist_done`` and ``bist_fail``. While it acts, tiles 4 to
@@ -375,9 +377,10 @@ reset at the edges P+2 to Q+1.
      - Comparators, term masks, the action table, the power sequencer and
        ``pm_off_ack``
    * - ``rst_pm_n``
-     - Low at 4 rising edges of ``clk_pm``, at least 40.1 ns
-     - The power sequencer, which returns to Off, and through it the OR
-       masks of tiles 4 to 7
+     - Low at 4 rising edges of ``clk_pm`` (a pulse of unknown phase needs 40.1 ns)
+     - The power sequencer, which returns to Off once the core side
+       reports the switched reset, and through it the OR masks of tiles 4
+       to 7
      - Tiles 0 to 3, the key port, the action table, the default action and
        the memory test
 
@@ -396,17 +399,13 @@ takes it at F+2 (the tiles at F+3), and the clock gates in front of those
 registers open on reset. No pipeline has to drain and nothing on ``clk_pm``
 answers a core reset, so one edge is enough and four leave three of margin.
 
-For ``rst_pm_n`` the handshake sets the need. The sequencer is in Off at P+2.
-Its two requests reach the core side and are applied within six ``clk_core``
-cycles (5 ns), less than one ``clk_pm`` period, so both acknowledgements are
-sampled at P+3. The sequencer leaves reset at Q+2, and its first step reads the
-acknowledgement of the switched reset as sampled at Q+1. With two edges or more
-that is the answer to the reset's own request, and four leave two of margin.
-After a reset of one edge the sequencer reads the acknowledgement from before
-the request and releases the isolation without waiting for the core side to
-release the switched reset. The core side still keeps the order, since the two
-releases are a full ``clk_pm`` cycle apart and each takes it six ``clk_core``
-cycles.
+For ``rst_pm_n`` the handshake sets the need. At P+2 the sequencer asks for
+isolation and the switched reset. The core side applies both within six
+``clk_core`` cycles (5 ns), less than one ``clk_pm`` period, so its report of
+the switched reset is sampled at P+3, and the sequencer enters Off at P+5.
+The sequencer never enters Off before P+3, whether it is still in reset or
+not, and after its release it waits for the report as in a power-down. So
+one edge is enough, and four leave three of margin.
 
 Ports during a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -427,7 +426,8 @@ No port takes a transfer while the logic behind it is in reset.
    * - Writes to tiles 4 to 7
      - Tiles 4 to 7
      - While they are held in reset, and from P+3 to Q+2 after a
-       ``clk_pm`` reset
+       ``clk_pm`` reset. In ``test_mode`` only the core reset holds them,
+       so writes land whatever the sequencer's state.
    * - ``bist_run``
      - Memory test
      - From F+2 to R+1. A request that is low again by R+2 is lost.
@@ -476,13 +476,20 @@ of R and the request. In On and in Off ``pm_off_ack`` keeps its value.
 Power sequencer reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-A reset of ``clk_pm`` alone puts the sequencer in Off at P+2, which raises
-``pm_off_ack`` there if it was low. The sequencer asks for isolation and the
-switched reset. The core side applies the clamps of both columns and then
-resets tiles 4 to 7, within six ``clk_core`` cycles of P+2, so every lookup is
-evaluated either with all eight tiles or with tiles 0 to 3 alone. Writes to
-tiles 4 to 7 accepted between P+3 and Q+2 are dropped, and they stay dropped
-after Q+2 while the sequencer stays in Off.
+A reset of ``clk_pm`` alone puts the sequencer into the second step of a
+power-down at P+2: it asks for isolation and the switched reset. The core
+side applies the clamps of both columns and then resets tiles 4 to 7, within
+six ``clk_core`` cycles of P+2, so every lookup is evaluated either with all
+eight tiles or with tiles 0 to 3 alone. The sequencer enters Off once the
+core side reports the switched reset. From On, ``pm_off_ack`` rises at P+5,
+never before P+3. In Off it stays high, and during a power-up it falls at
+P+2 and rises again by P+5.
+
+From On, writes to tiles 4 to 7 and lookups accepted before P+1 are served
+as in On. From P+1 to P+3 a write may land or not, and a lookup may see all
+eight tiles or tiles 0 to 3 alone. Writes to tiles 4 to 7 accepted between
+P+3 and Q+2 are dropped, and they stay dropped after Q+2 while the sequencer
+stays in Off.
 
 Tiles 0 to 3 keep their filters and keep working throughout. The key port
 stays open, so a lookup or a write to tiles 0 to 3 in the first ``clk_core``
@@ -504,8 +511,9 @@ Both resets
 
 The two resets may be applied and released in any order and at any phase.
 The outcome is that of each reset on its own domain. At power-up
-``pm_off_ack`` and the state of tiles 4 to 7 are undefined until P+2, so
-tiles 4 to 7 are loaded only once ``pm_off_ack`` has fallen.
+the state of tiles 4 to 7 is undefined until P+2, and ``pm_off_ack`` until
+P+3 and the third ``clk_pm`` edge after the core reset acts at F+2, whichever
+is later. Tiles 4 to 7 are loaded only once ``pm_off_ack`` has fallen.
 
 Power handshake
 ---------------
@@ -536,13 +544,20 @@ The board controls ``VDD_SW``, which feeds tiles 4 to 7 (filters 64 to 127).
      - reset released, then isolation released
      - both steps are acknowledged by the core side
 
-After ``rst_pm_n`` the sequencer starts in Off with ``pm_off_ack`` high.
+After ``rst_pm_n`` the sequencer starts in Off with ``pm_off_ack`` high (see
+`Power sequencer reset`_).
+
+A level of ``pm_off_req`` or ``pm_pgood`` that a ``clk_pm`` edge samples is
+acted on (10.1 ns covers an edge at any phase). A shorter one may be missed.
 
 The sequence, once begun, always completes. ``pm_off_ack`` rises at most 16
 ``clk_pm`` cycles after ``pm_off_req`` rises (or ``pm_pgood`` falls) in On,
 and falls at most 16 ``clk_pm`` cycles after the later of ``pm_off_req``
-falling and ``pm_pgood`` rising in Off. The board must keep ``VDD_SW`` up and
-``pm_pgood`` high until ``pm_off_ack`` is high.
+falling and ``pm_pgood`` rising in Off, or after ``pm_off_ack`` rises, where
+both already hold then. The board must keep ``VDD_SW`` up and ``pm_pgood``
+high until ``pm_off_ack`` is high. Once it has asked for power, the board
+keeps ``VDD_SW`` up and ``pm_pgood`` high until ``pm_off_ack`` has fallen,
+since the power-up runs to its end first.
 
 Isolation clamps force the matches and scan outputs of tiles 4 to 7 to zero.
 The clamps of column 3 (tiles 5 and 7) follow those of column 2 (tiles 4 and
@@ -577,12 +592,14 @@ Memory test
    edge at which ``bist_run`` is sampled low (it is a one-cycle pulse when
    ``bist_run`` was already low).
 5. The key port opens again at the first edge after ``bist_done`` has
-   fallen.
+   fallen. If ``bist_run`` is sampled high at that edge, the port stays
+   closed and a new March starts there.
 
 The table reads all zeros afterwards and must be reloaded. The default
 action, the tiles and the power state are untouched. A core reset ends a
-March at once and clears ``bist_done`` and ``bist_fail``. A March from
-``bist_run`` rising to ``bist_done`` takes 1,293 to 1,300 cycles.
+March at once and clears ``bist_done`` and ``bist_fail``. A March takes
+1,293 cycles, counted from the first edge that samples ``bist_run`` high to
+the first edge that samples ``bist_done`` high.
 
 Tile ports
 ----------
