@@ -316,7 +316,11 @@ proc report_cells {{file ""}} {
   }
 }
 
-# Hold of the clk_core inputs, padded for the repair steps only
+# Hold of the clk_core inputs, padded for the repair steps only.
+# The sign-off times each corner in a session of its own, so at FF it counts
+# the inputs' hold from the register nearest the FF mean. A session with both
+# corners picks one register for both, which at FF lay 7 ps away from the FF
+# pick's hold, so the inputs are repaired against the FF pick as well.
 proc pad_input_hold {} {
   global input_hold_pad
   foreach name {core_clock key_inputs core_inputs} {
@@ -324,7 +328,20 @@ proc pad_input_hold {} {
       error "the constraints define no $name"
     }
   }
-  set_input_delay {*}$::core_clock -min [expr {-$input_hold_pad}] [concat $::key_inputs $::core_inputs]
+  set ports [concat $::key_inputs $::core_inputs]
+  set_input_delay {*}$::core_clock -min [expr {-$input_hold_pad}] $ports
+  set fast_reference [nearest_register clk_core FF]
+  puts "input hold also counted from [get_full_name $fast_reference], nearest the FF mean"
+  set_input_delay -clock clk_core -reference_pin $fast_reference -min [expr {-$input_hold_pad}] -add_delay $ports
+}
+
+# Clock pin of the register nearest the clock's mean arrival at one corner,
+# measured as the sign-off's SDC procedure measures it in this session
+proc nearest_register {clock corner} {
+  set pins [dict get [::clock_arrival::sinks $clock] $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+  lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2
 }
 
 # Slew repair of the test nets alone

@@ -121,17 +121,19 @@ set clock_balance_tolerance 10
 # against the key register's late one, so the key registers' lead takes
 # about 16 ps off each bit's hold need at FF. The mean of the top's
 # registers, which the port budgets count from, moves earlier with them,
-# and the key registers stay within 32 ps of it, inside the sign-off's 5%
-# (41.7 ps) for registers on port paths. The smaller tile lead brings the
+# and the key registers must stay within the sign-off's 5% of the period
+# (41.7 ps) of it, as registers on port paths. The smaller tile lead brings the
 # flat mean over both levels, which the tiles' registers set, close to the
 # top's own. See the plan, section Hold of the key inputs.
 set clock_tile_lead 10
 set clock_key_lead 35
-# A key register group is delayed only when it lacks more than a delay
-# buffer adds (about 22 ps at SS). A group that lacks less would land up to
-# a buffer's delay after its target, and every key bit below it would need
-# another hold cell.
-set clock_key_tolerance 22
+# A key register group is delayed only when it lacks more than 18 ps, near
+# what a delay buffer adds (about 22 ps at SS). A group that lacks less
+# would land up to a buffer's delay after its target, and every key bit
+# below it would need another hold cell. A group left early must still stay
+# within the sign-off's 41.7 ps of the mean, which lies about 18 ps after the
+# key registers' target: at 22 ps, four tag registers lay 41.8 ps from it.
+set clock_key_tolerance 18
 
 # Repair after the tree (ps)
 # Hold is repaired to 10 ps, since the SRAM's pins and the tile boundary
