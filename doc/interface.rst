@@ -482,8 +482,11 @@ side applies the clamps of both columns and then resets tiles 4 to 7, within
 six ``clk_core`` cycles of P+2, so every lookup is evaluated either with all
 eight tiles or with tiles 0 to 3 alone. The sequencer enters Off once the
 core side reports the switched reset. From On, ``pm_off_ack`` rises at P+5,
-never before P+3. In Off it stays high, and during a power-up it falls at
-P+2 and rises again by P+5.
+or from P+3 on where a core reset acted in the ``clk_pm`` cycle before P,
+since the core side reports the switched reset then too. It never rises
+before P+3, and once high it stays high until the sequencer leaves reset. In
+Off it stays high, and during a power-up it falls at P+2 and rises again by
+P+5.
 
 From On, writes to tiles 4 to 7 and lookups accepted before P+1 are served
 as in On. From P+1 to P+3 a write may land or not, and a lookup may see all
@@ -511,7 +514,8 @@ Both resets
 
 The two resets may be applied and released in any order and at any phase.
 The outcome is that of each reset on its own domain. At power-up
-the state of tiles 4 to 7 is undefined until P+2, and ``pm_off_ack`` until
+the state of tiles 4 to 7 is undefined until P+2 (in ``test_mode``, until
+the core reset acts), and ``pm_off_ack`` until
 P+3 and the third ``clk_pm`` edge after the core reset acts at F+2, whichever
 is later. Tiles 4 to 7 are loaded only once ``pm_off_ack`` has fallen.
 

@@ -103,10 +103,11 @@ module pfe_power_seq (
   // reports the switched reset, which it applies behind both clamps. The
   // report is trusted only from the second reset edge on, when the requests
   // have stood for a clk_pm cycle, so a report left from before the reset
-  // cannot raise pm_off_ack ahead of the clamps. In Off it stays in Off.
+  // cannot raise pm_off_ack ahead of the clamps. Once in Off it stays there,
+  // even if a report from before the reset falls after it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= (state[1] && reset_ack_synced) ? OFF : RESETTING;
+      state <= (state[1] && (state[2] || reset_ack_synced)) ? OFF : RESETTING;
     end else begin
       state <= state_next;
     end

@@ -15,7 +15,11 @@ module pfe_tb;
   localparam int HELD_OFF_CYCLES = 8;
   localparam int RESET_EDGES = 4;
   localparam int GRACE = 4;
-  localparam int PM_RESET_EDGES = 2;
+  localparam int PM_ACK_FIRST = 3;
+  localparam int PM_ACK_EDGES = 5;
+  localparam int COLUMN2_CLAMP = 8;
+  localparam int COLUMN3_CLAMP = 9;
+  localparam int POST_ACK_SPAN = 12;
   localparam int KEPT_BEFORE_RESET = 8;
   localparam int HELD_FROM = 3;
   localparam int HELD_UNTIL = 2;
@@ -106,6 +110,7 @@ module pfe_tb;
   typedef struct {
     longint accepted;
     bit [31:0] tag;
+    bit test;
     bit [63:0] live;
     bit [63:0] isolated;
     int live_filter;
@@ -171,7 +176,30 @@ module pfe_tb;
   longint pm_release_edge = 0;
   bit switched_held = 1'b0;
   bit pm_reset_from_on = 1'b0;
-  bit pm_reset_watch = 1'b0;
+  bit pm_reset_settling = 1'b0;
+  longint pm_reset_count = 0;
+  real pm_reset_time = 0.0;
+  real core_acting_time = -1.0e9;
+  real core_acted_time = -1.0;
+  int power_request_edges = 0;
+  int board_off_edges = 0;
+  int pm_edges_after_core = 0;
+  longint first_pm_reset_edge = 0;
+  bit ack_defined = 1'b0;
+  bit ack_raised = 1'b0;
+  bit early_reported = 1'b0;
+  int ack_raised_at = 0;
+  longint ack_rise_edge = NEVER;
+  bit ack_rise_test_mode = 1'b0;
+
+  // What the sequencer was doing when rst_pm_n was first sampled low
+  typedef enum {WATCH_NONE, WATCH_FROM_ON, WATCH_IN_OFF, WATCH_POWER_UP, WATCH_ACK_HIGH, WATCH_ACK_LOW} watch_t;
+  watch_t pm_reset_watch = WATCH_NONE;
+  int pm_reset_kinds[6];
+
+  // Lookups whose switched-tile matches met the clamps after pm_off_ack rose
+  longint post_ack_checked = 0;
+  longint post_ack_live = 0;
   longint live_edge = 0;
 
   int max_latency = 0;
@@ -197,12 +225,18 @@ module pfe_tb;
   endfunction
 
   // A run stops at the twentieth error, since the rest would only repeat it
-  localparam int MAX_ERRORS = 20;
+  int max_errors = 20;
+
+  function automatic void report_post_ack();
+    $display("%0d of %0d lookups met the clamps after pm_off_ack rose and saw tiles 4 to 7 live",
+             post_ack_live, post_ack_checked);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
     $error("edge %0d: %s", edge_n, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
+      report_post_ack();
       $display("BENCH FAIL");
       $finish;
     end
@@ -210,6 +244,12 @@ module pfe_tb;
 
   function automatic bit off_condition();
     return pm_off_req || !pm_pgood || !rst_pm_n;
+  endfunction
+
+  // In test_mode only the core reset holds tiles 4 to 7, so every write that
+  // the key port accepts lands in them
+  function automatic bit switched_writable();
+    return test_mode || (switched == SWITCHED_LIVE && !switched_held);
   endfunction
 
   function automatic bit is_kept_word(bit [511:0] packet);
@@ -254,6 +294,7 @@ module pfe_tb;
     lower = vector & {64'd0, {64{1'b1}}};
     entry.accepted = edge_n;
     entry.tag = key_tag;
+    entry.test = test_mode;
     entry.live_filter = model.winner(vector);
     entry.isolated_filter = model.winner(lower);
     entry.live = model.result_of(entry.live_filter);
@@ -262,7 +303,7 @@ module pfe_tb;
     entry.isolated_only = (switched == SWITCHED_OFF) && !test_mode;
     entry.window = window_id;
     winners[entry.live_filter] = 1'b1;
-    if (model.rests_on_unknown(switched == SWITCHED_OFF ? lower : vector, switched == SWITCHED_OFF))
+    if (model.rests_on_unknown(entry.isolated_only ? lower : vector, entry.isolated_only))
       fail("bench: a lookup rests on configuration that was never written");
     pending.push_back(entry);
     accepted_lookups++;
@@ -271,9 +312,9 @@ module pfe_tb;
   function automatic void accept_write();
     bit switched_tile;
     switched_tile = key_data[79:76] == TARGET_TILE && key_data[74:72] >= FIRST_SWITCHED_TILE;
-    if (switched_tile && switched == SWITCHED_CHANGING && !switched_held)
+    if (switched_tile && switched == SWITCHED_CHANGING && !switched_held && !test_mode)
       fail("bench: a switched tile was written while its state is undefined");
-    void'(model.write(key_data, switched == SWITCHED_LIVE && !switched_held));
+    void'(model.write(key_data, switched_writable()));
     recent_writes.push_back('{edge_n, key_data});
     if (recent_writes.size() > 16)
       void'(recent_writes.pop_front());
@@ -298,8 +339,21 @@ module pfe_tb;
       bist_open_edge = edge_n + BIST_AFTER_RESET;
     end
 
-    if (pm_off_ack === 1'b0 && ack_at_edge === 1'b1)
+    // The core reset acts at F+2 to R+1
+    if (edge_n >= reset_edge + 2 && (core_reset_sampled || edge_n <= release_edge + 1)) begin
+      core_acting_time = $realtime;
+      if (core_acted_time < 0.0)
+        core_acted_time = $realtime;
+    end
+
+    // A fall of pm_off_ack inside a clk_pm reset, as at P+2 in a power-up,
+    // does not end a power-up
+    if (pm_off_ack === 1'b0 && ack_at_edge === 1'b1 && !pm_reset_settling)
       ack_fell = 1'b1;
+    if (pm_off_ack === 1'b1 && ack_at_edge === 1'b0) begin
+      ack_rise_edge = edge_n;
+      ack_rise_test_mode = test_mode;
+    end
     if (pm_off_ack !== ack_at_edge)
       ack_edge = edge_n;
     ack_at_edge = pm_off_ack;
@@ -312,6 +366,10 @@ module pfe_tb;
     end
 
     bist_sampled = bist_run;
+    // Leaving test_mode outside On puts the sequencer's switched reset back
+    // on tiles 4 to 7
+    if (test_mode_at_rise && !test_mode && switched != SWITCHED_LIVE)
+      model.reset_switched();
     test_mode_at_rise = test_mode;
     if (bist_closed && edge_n >= bist_reopen_edge) begin
       bist_closed = 1'b0;
@@ -342,7 +400,7 @@ module pfe_tb;
       end else begin
         dropped_packets++;
         if (key_cfg && edge_n < reset_edge + 2 && edge_n >= reset_edge && is_kept_word(key_data)) begin
-          void'(model.write(key_data, switched == SWITCHED_LIVE));
+          void'(model.write(key_data, switched_writable()));
           uncertain_writes.push_back(key_data);
         end
       end
@@ -353,6 +411,35 @@ module pfe_tb;
   function automatic string describe(bit [63:0] action, int filter);
     return (filter < 0) ? $sformatf("%h (default, match field %h)", action, action[23:16])
                         : $sformatf("%h (filter %0d, match field %h)", action, filter, action[23:16]);
+  endfunction
+
+  // pm_off_ack says that tiles 4 to 7 are isolated. A lookup accepted at E
+  // meets the clamps of column 2 (tiles 4 and 6) at E+8 and those of column 3
+  // (tiles 5 and 7) at E+9, and sees all four switched tiles one way, so from
+  // the first clk_core edge C after pm_off_ack rose, every lookup with E+9 at
+  // C or later is evaluated with tiles 0 to 3 alone. A power-up releases the
+  // clamps only after the core side has acknowledged the reset release, which
+  // takes more than a clk_pm cycle, so the next 12 edges are judged.
+  function automatic void check_post_ack(expected_t entry, bit [63:0] action);
+    longint accepted = entry.accepted - ack_rise_edge;
+    bit column3 = (entry.live_filter / FILTERS) % 2;
+    if (entry.test || ack_rise_test_mode || ack_rise_edge == NEVER || entry.live == entry.isolated)
+      return;
+    if (accepted + COLUMN3_CLAMP < 0 || accepted + COLUMN3_CLAMP >= POST_ACK_SPAN)
+      return;
+    post_ack_checked++;
+    if (action == entry.live && action != entry.isolated) begin
+      post_ack_live++;
+      $display("edge %0d: tag %h accepted at %s returned filter %0d through the clamps of column %0d at %s, with C the first clk_core edge after pm_off_ack rose (edge %0d)",
+               edge_n, entry.tag, from_c(accepted), entry.live_filter, column3 ? 3 : 2,
+               from_c(accepted + (column3 ? COLUMN3_CLAMP : COLUMN2_CLAMP)), ack_rise_edge);
+    end
+  endfunction
+
+  function automatic string from_c(longint offset);
+    if (offset == 0)
+      return "C";
+    return $sformatf("C%s%0d", offset > 0 ? "+" : "", offset);
   endfunction
 
   function automatic void check_action(expected_t entry, bit [63:0] action);
@@ -373,6 +460,7 @@ module pfe_tb;
     if (entry.isolated_only && action[23] && action[22:16] >= 7'(FILTERS * FIRST_SWITCHED_TILE))
       fail($sformatf("tag %h accepted at edge %0d: filter %0d of a switched tile reported while tiles 4 to 7 are off",
                      entry.tag, entry.accepted, action[22:16]));
+    check_post_ack(entry, action);
     if (entry.either && entry.live != entry.isolated) begin
       if (isolated)
         isolated_seen[entry.window] = 1'b1;
@@ -457,7 +545,7 @@ module pfe_tb;
   // low at the rising edge before as well
   always @(negedge clk_core) begin
     if (judging) begin
-      if ($isunknown({res_valid, bist_done, bist_fail, pm_off_ack}))
+      if ($isunknown({res_valid, bist_done, bist_fail}) || (ack_defined && $isunknown(pm_off_ack)))
         fail($sformatf("unknown control output: res_valid %b bist_done %b bist_fail %b pm_off_ack %b",
                        res_valid, bist_done, bist_fail, pm_off_ack));
       if (!test_mode && !test_mode_at_rise && scan_out !== '0)
@@ -485,20 +573,50 @@ module pfe_tb;
         fail("pm_off_ack fell in Off while the request stands");
     end
 
-    // From On, rst_pm_n reaches the sequencer through two flops and a
-    // synchronous reset, so pm_off_ack rises exactly at the second edge after
-    // the first that samples it low
-    if (judging && pm_reset_watch) begin
+    // A clk_pm reset asks for isolation and the switched reset at P+2, and the
+    // sequencer enters Off once the core side reports the reset, sampled at
+    // P+3: from On pm_off_ack rises at P+5 and never before P+3, in Off it
+    // stays high, and in a power-up it falls at P+2. A core reset reports the
+    // switched reset too, so around one the rise may come from P+3 on.
+    if (judging && pm_reset_watch != WATCH_NONE) begin
       longint since;
+      bit core_near;
+      string after;
       since = pm_edge_n - pm_reset_edge;
-      if (since < PM_RESET_EDGES && pm_off_ack !== 1'b0)
-        fail($sformatf("pm_off_ack is %b %0d clk_pm edges after rst_pm_n was sampled low", pm_off_ack, since));
-      if (since >= PM_RESET_EDGES) begin
-        if (pm_off_ack !== 1'b1)
-          fail($sformatf("pm_off_ack is %b %0d clk_pm edges after rst_pm_n was sampled low", pm_off_ack, since));
-        pm_reset_watch = 1'b0;
+      core_near = core_acting_time > pm_reset_time - 2.0 * pm_half_ns;
+      after = $sformatf("pm_off_ack is %b at edge P+%0d of a clk_pm reset", pm_off_ack, since);
+      case (pm_reset_watch)
+        WATCH_FROM_ON:
+          if (pm_off_ack !== 1'b0 && (since < PM_ACK_FIRST || (since < PM_ACK_EDGES && !core_near)) && !early_reported) begin
+            fail($sformatf("%s from On, expected 0 until P+%0d", after, core_near ? PM_ACK_FIRST : PM_ACK_EDGES));
+            early_reported = 1'b1;
+          end
+        WATCH_IN_OFF:
+          if (pm_off_ack !== 1'b1)
+            fail($sformatf("%s in Off, expected it to stay 1", after));
+        WATCH_POWER_UP:
+          if (since == 2 && pm_off_ack !== 1'b0)
+            fail($sformatf("%s in a power-up, expected it to fall at P+2", after));
+        default: ;
+      endcase
+      // Once in Off, the sequencer leaves it only for a request sampled from Q on
+      if (pm_off_ack !== 1'b1 && ack_raised)
+        fail($sformatf("%s after it rose at P+%0d, expected it to stay 1 until the sequencer leaves reset at Q+2",
+                       after, ack_raised_at));
+      else if (pm_off_ack !== 1'b1 && since >= PM_ACK_EDGES)
+        fail($sformatf("%s, expected 1 from P+%0d until the sequencer leaves reset at Q+2", after, PM_ACK_EDGES));
+      if (since >= PM_ACK_FIRST && pm_off_ack === 1'b1 && !ack_raised) begin
+        ack_raised = 1'b1;
+        ack_raised_at = int'(since);
       end
+      if (since >= PM_ACK_EDGES && !pm_reset_sampled && pm_edge_n > pm_release_edge)
+        pm_reset_watch = WATCH_NONE;
     end
+    // No power-up can end before the sequencer leaves reset at Q+2
+    if (pm_reset_settling && pm_edge_n >= pm_reset_edge + PM_ACK_EDGES && !pm_reset_sampled
+        && pm_edge_n > pm_release_edge && pm_off_ack === 1'b1)
+      pm_reset_settling = 1'b0;
+
     // Held off once pm_off_ack has been high for 8 cycles and no power-up can have started
     if (switched == SWITCHED_CHANGING && ack_high_cycles > HELD_OFF_CYCLES && off_cycles > HELD_OFF_CYCLES) begin
       note("switched tiles held off");
@@ -518,19 +636,59 @@ module pfe_tb;
       if (!pm_reset_sampled) begin
         pm_reset_sampled = 1'b1;
         pm_reset_edge = pm_edge_n;
-        pm_reset_watch = pm_reset_from_on;
+        pm_reset_time = $realtime;
+        pm_reset_watch = watch_kind();
+        pm_reset_kinds[int'(pm_reset_watch)]++;
         pm_reset_from_on = 1'b0;
+        pm_reset_settling = 1'b1;
+        ack_raised = 1'b0;
+        early_reported = 1'b0;
+        if (pm_reset_count == 0)
+          first_pm_reset_edge = pm_edge_n;
+        pm_reset_count++;
       end
     end else begin
       if (pm_reset_sampled)
         pm_release_edge = pm_edge_n;
       pm_reset_sampled = 1'b0;
     end
+    if (pm_off_req || !pm_pgood)
+      board_off_edges++;
+    else
+      board_off_edges = 0;
+    if (rst_pm_n && !pm_off_req && pm_pgood)
+      power_request_edges++;
+    else
+      power_request_edges = 0;
+
+    // At power-up pm_off_ack is undefined until P+3 and the third clk_pm
+    // edge after the core reset acts at F+2, whichever is later
+    if (core_acted_time >= 0.0 && $realtime > core_acted_time)
+      pm_edges_after_core++;
+    if (pm_reset_count > 0 && pm_edge_n >= first_pm_reset_edge + PM_ACK_FIRST && pm_edges_after_core >= 3)
+      ack_defined = 1'b1;
 
     // Writes to tiles 4 to 7 are dropped from P+3 to Q+2 of a clk_pm reset
     switched_held = pm_edge_n >= pm_reset_edge + held_from
                     && (pm_reset_sampled || pm_edge_n < pm_release_edge + held_until);
   end
+
+  // The board's levels as the sequencer sampled them up to the edge before P.
+  // Off is sure when the board asked for it from before pm_off_ack rose, and
+  // a power-up when power was asked for at four edges with pm_off_ack still high.
+  function automatic watch_t watch_kind();
+    if (pm_reset_count == 0)
+      return WATCH_NONE;
+    if (pm_reset_from_on)
+      return WATCH_FROM_ON;
+    if (pm_off_ack !== 1'b1)
+      return WATCH_ACK_LOW;
+    if (ack_high_cycles >= 1 && board_off_edges >= ack_high_cycles + 2)
+      return WATCH_IN_OFF;
+    if (ack_high_cycles >= 4 && power_request_edges >= 4)
+      return WATCH_POWER_UP;
+    return WATCH_ACK_HIGH;
+  endfunction
 
   // Lookups from 12 edges back on may see the switched tiles either way
   function automatic void enter_transition();
@@ -818,6 +976,24 @@ module pfe_tb;
     judging = 1'b1;
     while (switched != SWITCHED_LIVE)
       idle(1);
+  endtask
+
+  // Scan test from power-up: test_mode high, the rail kept up and pm_off_req
+  // high, so that Q samples it and the sequencer stays in Off. Both resets
+  // are at their minimum length, counted as in start_up.
+  task automatic start_up_scan();
+    scan_in = {4'($urandom), $urandom};
+    fork
+      begin
+        repeat (RESET_EDGES) @(posedge clk_pm);
+        #(0.5 + 0.001 * $urandom_range(8000)) rst_pm_n = 1'b1;
+      end
+    join_none
+    core_reset_pulse(phase_ns($urandom_range(9), 10), phase_ns($urandom_range(9), 10), RESET_EDGES - 1);
+    idle(2);
+    while (core_reset_sampled || release_edge == 0 || next_edge() < open_edge)
+      idle(1);
+    judging = 1'b1;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1417,15 +1593,46 @@ module pfe_tb;
       reload_filter(switched_filters[i]);
   endtask
 
+  // Keys that only filters of tiles 4 to 7 match, in every column
+  bit [511:0] switched_only[$];
+
+  task automatic switched_only_pool();
+    switched_only.delete();
+    switched_only.push_back(index_key('{64}));
+    switched_only.push_back(index_key('{80}));
+    switched_only.push_back(index_key('{90}));
+    switched_only.push_back(index_key('{112}));
+    switched_only.push_back(index_key('{70, 90}));
+    switched_only.push_back(index_key('{80, 100}));
+    switched_only.push_back(index_key('{100, 112}));
+    switched_only.push_back(index_key('{70, 80, 100, 112}));
+  endtask
+
+  // A lookup of a switched-tile filter at every clk_core edge from before P
+  // until 12 edges after pm_off_ack has risen
+  task automatic switched_lookups_until_ack();
+    longint count = 0;
+    while (pm_off_ack !== 1'b1 && count < 40 * 12) begin
+      lookup(switched_only[$urandom_range(switched_only.size() - 1)]);
+      count++;
+    end
+    repeat (POST_ACK_SPAN)
+      lookup(switched_only[$urandom_range(switched_only.size() - 1)]);
+  endtask
+
+  localparam int PM_RESET_CASES = 12;
+
   task automatic test_pm_reset();
+    int longer[3] = '{0, 1, 5};
     load_index_set();
     switched_pool();
+    switched_only_pool();
     traffic(40);
-    for (int p = 0; p < 12; p++) begin
+    for (int p = 0; p < PM_RESET_CASES; p++) begin
       set_pm_phase(real'(p) / 12.0);
       await_pm_phase();
       traffic($urandom_range(20));
-      pm_reset_pulse(period_ns * (real'(p) + 0.5) / 12.0, 0.5 + 0.001 * $urandom_range(8000));
+      pm_reset_pulse(period_ns * (real'(p) + 0.5) / 12.0, 0.5 + 0.001 * $urandom_range(8000), RESET_EDGES + longer[p % 3]);
       expect_ack(1'b1, ACK_BOUND, "rst_pm_n");
 
       // Tiles 0 to 3 take writes and lookups through the reset
@@ -1434,12 +1641,15 @@ module pfe_tb;
       configure(tile_write(p % 4, ADDR_OR_MASK + 8'(p), 64'(index_or_mask(p))));
       lookup(index_key('{FILTERS * (p % 4) + p}));
 
-      await_ack(1'b1);
+      switched_lookups_until_ack();
       write_as_ack_falls();
       reload_switched();
       traffic(30);
     end
     drain();
+    if (post_ack_checked < PM_RESET_CASES * POST_ACK_SPAN)
+      fail($sformatf("bench: only %0d switched-tile lookups met the clamps in the first %0d edges after pm_off_ack rose",
+                     post_ack_checked, POST_ACK_SPAN));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1545,6 +1755,116 @@ module pfe_tb;
     configure(tile_write(7, ADDR_OR_MASK + 8'd15, 64'(index_or_mask(15))));
     lookup(index_key('{127}));
     lookup(index_key('{0, 127}));
+  endtask
+
+  // Filter i of tile t on comparator i and term i alone, in the loading order
+  function automatic void scan_filter_words(int filter, ref packet_queue_t words);
+    /* verilator no_inline_task */
+    int tile = filter / FILTERS;
+    int i = filter % FILTERS;
+    words.push_back(tile_write(tile, ADDR_COMPARATOR + 8'(i), comparator_word(index_comparator(tile, i))));
+    words.push_back(tile_write(tile, ADDR_TRUE_MASK + 8'(i), 64'd1 << i));
+    words.push_back(tile_write(tile, ADDR_COMPLEMENT_MASK + 8'(i), 64'd0));
+    words.push_back(action_write(filter, marked_action(filter)));
+    words.push_back(tile_write(tile, ADDR_OR_MASK + 8'(i), 64'd1 << i));
+  endfunction
+
+  task automatic scan_load(int filter);
+    packet_queue_t words;
+    scan_filter_words(filter, words);
+    configure_all(words);
+  endtask
+
+  task automatic scan_lookup(bit [511:0] key, int expected);
+    lookup(key);
+    if (model.winner(model.match(key)) != expected)
+      fail($sformatf("bench: the model gives filter %0d, expected %0d", model.winner(model.match(key)), expected));
+  endtask
+
+  task automatic scan_reload(int filters[$]);
+    foreach (filters[n])
+      configure(tile_write(filters[n] / FILTERS, ADDR_OR_MASK + 8'(filters[n] % FILTERS), 64'd1 << (filters[n] % FILTERS)));
+  endtask
+
+  // In test_mode only the core reset holds tiles 4 to 7, so their writes land
+  // in every state of the sequencer: in its reset and in Off from power-up,
+  // after a power-up, in Off again after a power-down, and after a core reset
+  // there. The clamps stay open, so their filters keep matching.
+  task automatic scan_writes();
+    int first[$] = '{64, 80, 96, 112};
+    int second[$] = '{65, 81, 97, 113};
+    int powered[$] = '{70, 85, 100, 117};
+    int reloaded[$] = '{64, 70, 85, 100, 117};
+    pool.delete();
+    pool.push_back(background_key());
+    if (next_edge() != release_edge + OPEN_AFTER_RESET)
+      fail($sformatf("bench: the first write comes at edge %0d, not at R+%0d", next_edge(), OPEN_AFTER_RESET));
+
+    // From R+7, with the sequencer in reset or in Off
+    foreach (first[n]) begin
+      scan_load(first[n]);
+      scan_lookup(index_key('{first[n]}), first[n]);
+    end
+    configure(default_write(marked_action(-1)));
+    foreach (first[n])
+      pool.push_back(index_key('{first[n]}));
+    lookup(index_key('{64, 80, 96, 112}));
+    lookup(background_key());
+    await_off();
+    if (pm_off_ack !== 1'b1 || pm_reset_sampled)
+      fail($sformatf("bench: the sequencer is not in Off (pm_off_ack %b, rst_pm_n %b)", pm_off_ack, rst_pm_n));
+    foreach (second[n]) begin
+      scan_load(second[n]);
+      scan_lookup(index_key('{second[n]}), second[n]);
+    end
+    traffic(20);
+
+    // Powered up, then off again. Filters 64 to 112 are loaded again, so
+    // that what follows does not rest on the writes above.
+    power_up(1'b1);
+    foreach (first[n])
+      scan_load(first[n]);
+    foreach (powered[n]) begin
+      scan_load(powered[n]);
+      scan_lookup(index_key('{powered[n]}), powered[n]);
+    end
+    pool.push_back(index_key('{64, 100}));
+    pool.push_back(index_key('{70, 117}));
+    traffic(20);
+    power_down(1'b0);
+    scan_lookup(index_key('{64}), 64);
+    scan_lookup(index_key('{64, 100}), 64);
+    configure(tile_write(4, ADDR_OR_MASK, 64'd0));
+    scan_lookup(index_key('{64}), -1);
+    scan_lookup(index_key('{64, 100}), 100);
+    configure(tile_write(6, ADDR_OR_MASK + 8'd4, 64'd0));
+    scan_lookup(index_key('{64, 100}), -1);
+    traffic(20);
+
+    // Core reset in Off
+    begin
+      longint since = reset_edge;
+      core_reset_pulse(phase_ns(3, 10), phase_ns(6, 10));
+      await_release(since);
+      await_open();
+      scan_reload(reloaded);
+      scan_lookup(index_key('{64}), 64);
+      scan_lookup(index_key('{70, 117}), 70);
+      scan_lookup(index_key('{85}), 85);
+      configure(default_write(marked_action(-1)));
+      resend_uncertain();
+      scan_lookup(index_key('{64, 100}), 64);
+      scan_lookup(index_key('{117}), 117);
+      traffic(20);
+    end
+
+    // Out of test_mode in Off the sequencer's reset clears tiles 4 to 7
+    idle(LATENCY + 2);
+    test_mode = 1'b0;
+    idle(2);
+    traffic(20);
+    power_up(1'b1);
+    traffic(20);
   endtask
 
   task automatic test_power();
@@ -2174,6 +2494,7 @@ module pfe_tb;
     void'($value$plusargs("held_until=%d", held_until));
     void'($value$plusargs("ack_bound=%d", ack_bound));
     void'($value$plusargs("request_after=%d", request_after));
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (watchdog_us == 0) begin
       $error("unknown test %s", test_name);
       $display("BENCH FAIL");
@@ -2188,7 +2509,14 @@ module pfe_tb;
       end
     join_none
 
-    start_up();
+    if (test_name == "power") begin
+      test_mode = 1'b1;
+      pm_off_req = 1'b1;
+      start_up_scan();
+      scan_writes();
+    end else begin
+      start_up();
+    end
     case (test_name)
       "workload": test_workload();
       "config": test_config();
@@ -2205,6 +2533,12 @@ module pfe_tb;
     endcase
     drain();
 
+    report_post_ack();
+    if (post_ack_live > 0)
+      fail($sformatf("%0d lookups saw tiles 4 to 7 live at the clamps after pm_off_ack rose", post_ack_live));
+    $display("clk_pm resets after power-up: %0d from On, %0d in Off, %0d in a power-up, %0d others with pm_off_ack high and %0d with it low",
+             pm_reset_kinds[WATCH_FROM_ON], pm_reset_kinds[WATCH_IN_OFF], pm_reset_kinds[WATCH_POWER_UP],
+             pm_reset_kinds[WATCH_ACK_HIGH], pm_reset_kinds[WATCH_ACK_LOW]);
     $display("test %s: %0d lookups accepted, %0d results, %0d packets dropped, %0d Marches, %0.1f us",
              test_name, accepted_lookups, results_seen, dropped_packets, marches, $realtime / 1000.0);
     $display("FIGURE latency_cycles %0d", max_latency);
