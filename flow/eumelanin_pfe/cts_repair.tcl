@@ -3,12 +3,12 @@
 source flow/eumelanin_pfe/load.tcl
 source flow/eumelanin_pfe/settings.tcl
 open_stage_corners 4_1_cts.odb
-pad_input_hold
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use [concat $barred_cells *_SL]
 set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
+pad_input_hold
 report_corners
 
 # Repair

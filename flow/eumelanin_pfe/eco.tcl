@@ -4,7 +4,6 @@
 source flow/eumelanin_pfe/load.tcl
 source flow/eumelanin_pfe/settings.tcl
 open_stage_corners 5_2_route.odb
-pad_input_hold
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use [concat $barred_cells *_SL]
@@ -12,6 +11,7 @@ set reports $results/reports
 
 extract_routed $platform/rcx_patterns.rules
 report_corners $reports/5_3_before.txt
+pad_input_hold
 
 unset_dont_use $hold_cells
 repair_routed $eco_setup_margin $eco_hold_margin [list -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]] -case_ports

@@ -3,7 +3,6 @@
 source flow/eumelanin_pfe/load.tcl
 source flow/eumelanin_pfe/settings.tcl
 open_stage_corners 4_2_cts_repair.odb
-pad_input_hold
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use [concat $barred_cells *_SL]
@@ -11,6 +10,7 @@ set reports $results/reports
 
 global_route -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+pad_input_hold
 report_corners
 
 # Repair on the routes

@@ -318,9 +318,11 @@ proc report_cells {{file ""}} {
 
 # Hold of the clk_core inputs, padded for the repair steps only.
 # The sign-off times each corner in a session of its own, so at FF it counts
-# the inputs' hold from the register nearest the FF mean. A session with both
-# corners picks one register for both, which at FF lay 7 ps away from the FF
-# pick's hold, so the inputs are repaired against the FF pick as well.
+# the inputs' hold from the register nearest the FF mean on extracted wires.
+# The SDC of a repair session picks one register for both corners, and does
+# so when it is read, before any parasitics, so the inputs are repaired
+# against the FF pick on the stage's own parasitics as well. Called once the
+# parasitics are estimated or extracted.
 proc pad_input_hold {} {
   global input_hold_pad
   foreach name {core_clock key_inputs core_inputs} {

@@ -154,12 +154,13 @@ set route_setup_reach 17
 set test_net_slew_margin 15
 
 # ECO on the routed database (ps)
-# Hold is repaired to 12 ps on the extracted wires. The top's sign-off
-# requires 8 ps at FF, and its own extraction read ends that the ECO had
-# left at 10 ps up to 2.6 ps lower. With no slack kept in hand above the
-# margin, the ECO's margin is what the sign-off sees.
+# Hold is repaired to 14 ps on the extracted wires. The top's own target is
+# 8 ps at FF, and the sign-off's extraction read ends that the ECO had left
+# at 12 ps up to 4.9 ps lower (u_gather from u_align, release 1.5). With no
+# slack kept in hand above the margin, the ECO's margin is what the
+# sign-off sees.
 set eco_setup_margin 3
-set eco_hold_margin 12
+set eco_hold_margin 14
 
 # Fill
 # Decaps first, so that the top's wide free rows take ten times fewer cells
