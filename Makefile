@@ -28,9 +28,6 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/chip_read.mk
 include flow/repair_buffers.mk
-include flow/eco1.mk
-include flow/eco1_handoff.mk
--include flow/eco1_bench.mk
 
 .PHONY: all
 all: gds
@@ -42,14 +39,11 @@ place: tile-place top-place
 .PHONY: gds
 gds: tile-handoff top-final
 
-# Whole sign-off of both levels, tile first, then ECO 1 on the routed top,
-# then the layout checks of all three
+# Whole sign-off of both levels, tile first, then the layout checks
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/pfe_tile.toml -j $(THREADS)
 	signoff run signoff/eumelanin_pfe.toml -j $(THREADS)
-	$(MAKE) eco1-synth eco1-final
-	signoff run signoff/eumelanin_pfe_eco1.toml -j $(THREADS)
 	$(MAKE) checks
 
 # Function sign-off of both levels, mutants included
@@ -59,9 +53,6 @@ function:
 	  --out $(BUILD)/signoff/function_pfe_tile
 	signoff run signoff/eumelanin_pfe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function_eumelanin_pfe
-	$(MAKE) eco1-src
-	signoff run signoff/eumelanin_pfe_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff/function_eumelanin_pfe_eco1
 
 # Every check of a landing, as CI runs it
 .PHONY: check

@@ -47,18 +47,8 @@ signoff run signoff/eumelanin_pfe.toml -j 4 --only $FUNCTION_CHECKS --out build/
   > "$LOGS/function_eumelanin_pfe.log" 2>&1 &
 top_function=$!
 
-# ECO 1: the patches still apply, and its bench passes on the patched copy,
-# also in the background
-step "ECO 1 patches" make eco1-src
-start_eco1=$SECONDS
-signoff run signoff/eumelanin_pfe_eco1.toml -j 2 --only lock,design,bench --out build/signoff/check_eumelanin_pfe_eco1 \
-  > "$LOGS/function_eumelanin_pfe_eco1.log" 2>&1 &
-eco1_function=$!
-
 # Simulator runs of the bench
 step "bench in the simulator" make bench
-step "ECO 1 bench in the simulator" make eco1-bench
-step "ECO 1 bench on bad inputs" make eco1-bench-bad
 
 # Tile through placement
 step "tile flow through placement" make tile-place
@@ -83,11 +73,6 @@ wait $top_function
 status=$?
 tail -n 25 "$LOGS/function_eumelanin_pfe.log"
 record "function, eumelanin_pfe" $status $((SECONDS - start_function))
-
-wait $eco1_function
-status=$?
-tail -n 8 "$LOGS/function_eumelanin_pfe_eco1.log"
-record "function, eumelanin_pfe_eco1 (lock, design, bench)" $status $((SECONDS - start_eco1))
 
 echo "$passed passed, $failed failed"
 for name in "${failed_names[@]}"; do
