@@ -85,9 +85,11 @@ set pm_chain 35
 # move after the spares are placed. They keep out of the vertical channels,
 # which the key chain crosses, except within 5 um of the top's own cells
 # there, and 3 um from the clock tree's buffers. The result registers need
-# the result group's flops within 30 um. A group within 9 um of their
-# centroid carries them, or they get a group of their own. A group's block
-# may move up to 6 um from its point to find free rows.
+# the result group's flops within 30 um. A group whose point lies within
+# 24 um of every result register carries them, which leaves 3 um for the
+# group's spread and 3 um for registers that move later, or they get a group
+# of their own. A group's block may move up to 6 um from its point to find
+# free rows.
 set spare_radius 30.0
 set spare_cover_radius 27.0
 set spare_grid_step 1.0
@@ -96,7 +98,7 @@ set spare_reach 6.0
 set spare_channel_reach 5.0
 set spare_tree_keepout 3.0
 set spare_result_radius 30.0
-set spare_result_reach 9.0
+set spare_result_cover 24.0
 
 # Clock tree
 # The trunk runs 2 um above the die edge, with a repeater every 105 um or

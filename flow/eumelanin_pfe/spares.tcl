@@ -93,6 +93,28 @@ foreach inst [$block getInsts] {
 }
 puts "logic cells: [llength $logic], [dict size $clamps] clamps at their tile pins, $moved other cells over a tile"
 
+# Tied tile inputs
+# The repair gives each tile input that a tie cell drives a tie cell of its
+# own beside the pin, after this stage, so each such pin counts as a logic
+# cell just past the tile's halo, where that tie cell will stand.
+set gap [expr {$tile_halo + $row_height}]
+set tied_pins 0
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] getITerms] {
+    set tile [$iterm getInst]
+    if {![[$tile getMaster] isBlock] || ![$iterm isInputSignal]} continue
+    lassign [box_um $tile] x_min y_min x_max y_max
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set y [expr {$y <= ($y_min + $y_max) / 2 ? $y_min - $gap : $y_max + $gap}]
+    lappend logic [list "[$tile getName]/[[$iterm getMTerm] getName]" $x $y]
+    incr tied_pins
+  }
+}
+puts "tied tile inputs: $tied_pins"
+
 # Sites of the clock tree's buffers
 # These follow flow/eumelanin_pfe/cts.tcl, which builds the trunk from the
 # clock port, the H-tree from the tile clock pins and a driver and a tap
@@ -430,9 +452,10 @@ puts "after merging: [llength $points] groups"
 
 # Result group
 # The result registers drive res_valid, res_action and res_tag through
-# buffers and inverters. The group nearest their centroid carries the result
-# mix, or a group of its own stands at the free point nearest the centroid
-# when no group lies within reach.
+# buffers and inverters. The group whose farthest result register lies
+# nearest carries the result mix if that register lies within reach, or a
+# group of its own stands at the free point where the farthest one lies
+# nearest.
 set result_registers {}
 foreach port [get_ports {res_valid res_action[*] res_tag[*]}] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
@@ -458,37 +481,45 @@ foreach port [get_ports {res_valid res_action[*] res_tag[*]}] {
 }
 set result_x [expr {[tcl::mathop::+ {*}[lmap {name point} $result_registers { lindex $point 0 }]] / [dict size $result_registers]}]
 set result_y [expr {[tcl::mathop::+ {*}[lmap {name point} $result_registers { lindex $point 1 }]] / [dict size $result_registers]}]
+proc farthest_register {x y} {
+  global result_registers
+  tcl::mathfunc::max {*}[lmap {name point} $result_registers {
+    expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}
+  }]
+}
 set result_group -1
 set nearest Inf
 set index 0
 foreach point $points {
-  set distance [expr {hypot([lindex $point 0] - $result_x, [lindex $point 1] - $result_y)}]
+  set distance [farthest_register {*}$point]
   if {$distance < $nearest} {
     set nearest $distance
     set result_group $index
   }
   incr index
 }
-puts [format "result registers: %d, centroid %.1f %.1f, nearest group %.1f um away" \
+puts [format "result registers: %d, centroid %.1f %.1f, farthest from the best group %.1f um" \
   [dict size $result_registers] $result_x $result_y $nearest]
-if {$nearest > $spare_result_reach} {
+if {$nearest > $spare_result_cover} {
   set nearest Inf
   set best {}
   set index 0
   foreach allowed $free {
     if {$allowed} {
       lassign [point_of $index] x y
-      set distance [expr {hypot($x - $result_x, $y - $result_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set best [list $x $y]
+      if {hypot($x - $result_x, $y - $result_y) < $spare_result_cover} {
+        set distance [farthest_register $x $y]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best [list $x $y]
+        }
       }
     }
     incr index
   }
   lappend points $best
   set result_group [expr {[llength $points] - 1}]
-  puts [format "result group of its own at %.1f %.1f, %.1f um from the centroid" {*}$best $nearest]
+  puts [format "result group of its own at %.1f %.1f, the farthest result register %.1f um away" {*}$best $nearest]
   lassign [merge_groups $points $result_group] points result_group
   puts "after merging with the result group: [llength $points] groups"
 }
