@@ -4,19 +4,19 @@ eumelanin_pfe,bench_march_cycles,1293
 eumelanin_pfe,bench_results_per_cycle,1
 eumelanin_pfe,bench_sustained_from_ns,2450.3
 eumelanin_pfe,bench_sustained_to_ns,4449.5
-eumelanin_pfe,cell_area_um2,1466.41
+eumelanin_pfe,cell_area_um2,1486.93
 eumelanin_pfe,core_area_um2,89159.6
 eumelanin_pfe,die_area_um2,89616.8
 eumelanin_pfe,excepted_endpoints,46
 eumelanin_pfe,exceptions,15
-eumelanin_pfe,hold_slack_ns,0.010118
+eumelanin_pfe,hold_slack_ns,0.008466
 eumelanin_pfe,max_delays_ns,15.8333
 eumelanin_pfe,period_ns,0.8333
-eumelanin_pfe,power_mw,86.1497
-eumelanin_pfe,setup_slack_ns,0.043828
-eumelanin_pfe,synth_cells,4244
-eumelanin_pfe,timed_endpoints,23998
-eumelanin_pfe,wire_length_um,199018
+eumelanin_pfe,power_mw,86.2572
+eumelanin_pfe,setup_slack_ns,0.043767
+eumelanin_pfe,synth_cells,4230
+eumelanin_pfe,timed_endpoints,23992
+eumelanin_pfe,wire_length_um,202062
 eumelanin_pfe_eco1,bench_latency_cycles,12
 eumelanin_pfe_eco1,bench_march_cycles,1293
 eumelanin_pfe_eco1,bench_results_per_cycle,1
