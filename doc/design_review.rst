@@ -9,6 +9,11 @@ R2-1 to R2-3 come from a second reading of the plan, after the first fixes
 were in, rows SP-1 to SP-9 from a reading of its section Spare cells by a
 reader who had no part in that section, and rows EC-1 to EC-10 from a reading
 of its section ECO 1 by a reader who had no part in that section or the ECO.
+That section described release 1.4's metal change. Release 1.5 carries the
+field in the RTL and lays the top out again (plan, section Match field), so
+the EC rows that concern the metal change (spares, scan, layers and
+routing) hold for release 1.4 alone, and their runs are made at commit
+``c08eec3``.
 
 .. list-table::
    :header-rows: 1

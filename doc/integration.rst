@@ -149,7 +149,7 @@ delay is 0.
 
 A chip-level run with an ideal clock at the block's clock pins refers the
 budgets to that pin with the arrivals below: at SS the key's maximum input
-delay is 477.4 + 330 ps, and at FF its minimum input delay is 260.0 ps. An
+delay is 495.1 + 330 ps, and at FF its minimum input delay is 266.2 ps. An
 output's maximum delay becomes the budget less the late arrival, and its
 minimum delay the early arrival negated. ``make chip-read`` reads the table
 from this section and times the views so (*Chip-level read of the top's
@@ -164,22 +164,22 @@ views*).
      - ``clk_pm`` early
      - ``clk_pm`` late
    * - SS
-     - 412.2
-     - 477.4
-     - 92.0
-     - 106.3
+     - 428.7
+     - 495.1
+     - 147.1
+     - 169.9
    * - FF
-     - 260.0
-     - 299.9
-     - 51.7
-     - 59.2
+     - 266.2
+     - 308.1
+     - 89.5
+     - 102.5
 
-The arrivals are those of the routed top of release 1.3 in its own
-sign-off (*Clean-checkout sign-off and release 1.3*). The reference
-registers there are ``u_align.column0_edge9[31]`` at SS and
-``u_gather.gathered[37]`` at FF for ``clk_core``, and ``u_power.state[2]``
-at both corners for ``clk_pm``; the sign-off picks them in each corner on
-its own. The late arrivals at SS and FF appear in the sign-off's setup
+The arrivals are those of the routed top of release 1.5 in its own
+sign-off (*Clean-checkout sign-off and release 1.5*). The reference
+registers there are ``u_gather.gathered[82]`` at SS and
+``u_align.column1_edge9[27]`` at FF for ``clk_core``, and
+``u_power.u_pgood_sync.first_stage`` at both corners for ``clk_pm``; the
+sign-off picks them in each corner on its own. The late arrivals at SS and FF appear in the sign-off's setup
 reports, and the early ones come from our own timing of the same netlist
 with the sign-off's parasitics and constraints.
 
@@ -276,13 +276,13 @@ level into a two-flop synchronizer. Note that ``test_mode`` and ``scan_en``
 are held by case analysis in every mode, so no path from them is timed, and
 they should only change while the clocks are stopped.
 
-With these budgets the routed top meets setup by +48.9 ps at SS and hold by
-+10.1 ps at FF in ``func`` and ``func_swoff``, and setup by +1,846.9 ps at SS
+With these budgets the routed top meets setup by +43.8 ps at SS and hold by
++8.5 ps at FF in ``func`` and ``func_swoff``, and setup by +1,882.7 ps at SS
 in ``shift``, the worst path of the sign-off's setup report in that mode
-(*Clean-checkout sign-off and release 1.3*). Timed flat over both levels,
+(*Clean-checkout sign-off and release 1.5*). Timed flat over both levels,
 the worst slacks over all modes are +18.1 ps of setup at SS and +7.2 ps of
 hold at FF, with every endpoint timed in every mode (*Clean-checkout
-sign-off and release 1.3*). The way the flat timing covers every endpoint is
+sign-off and release 1.5*). The way the flat timing covers every endpoint is
 described in *Flat timing check*, section Shift mode times every endpoint.
 
 Tile budgets
@@ -333,21 +333,22 @@ tree in the bottom strip.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 425.8 to 487.3
-     - 61.5
+     - 443.5 to 504.7
+     - 61.2
    * - FF
-     - 268.3 to 316.6
-     - 48.2
+     - 278.8 to 322.7
+     - 43.9
 
 These figures come from the clock tree check of ``make checks`` on the
-release 1.3 layouts (*Clean-checkout sign-off and release 1.3*). They are
-flat over all 55,349 registers of both levels, with the 5% late derate, and
-leave the SRAM's clock pin out. The earliest register is a key register of
-the input stage (``u_ingress.in_tag[10]``) at both corners, and the latest
-is ``u_sideband.entry_write_q[9]`` at both. The registers that capture the
+release 1.5 layout of the top (*Clean-checkout sign-off and release 1.5*).
+They are flat over the registers of both levels, with the 5% late derate,
+and leave the SRAM's clock pin out. The earliest register is a key register
+of the input stage (``u_ingress.g_slice[7].slice_q[57]`` at SS,
+``u_ingress.g_slice[2].slice_q[30]`` at FF), and the latest is
+``u_sideband.g_stage[7].stage_q[32]`` at SS and
+``u_core_reset.u_sync.first_stage`` at FF. The registers that capture the
 key get their clock 35 ps (at SS) before the top's other registers, so that
 the key's minimum input delay of 0 needs less hold padding inside the block.
-They stay within 37 ps of the mean that the budgets count from.
 
 The reference registers of the port budgets are those whose arrival lies
 nearest the mean arrival at the top's own registers, which the sign-off
@@ -362,29 +363,30 @@ and capturing registers against.
      - ``clk_core`` port register furthest from the mean
      - ``clk_pm``
    * - SS
-     - 445.9
-     - 36.8
-     - 99.2
+     - 461.4
+     - 36.7
+     - 158.7
    * - TT
-     - 340.0
-     - 27.8
-     - 71.2
+     - 350.2
+     - 27.0
+     - 119.1
    * - FF
-     - 279.9
-     - 22.3
-     - 55.5
+     - 287.1
+     - 21.1
+     - 96.2
 
-The table is from the top's whole sign-off run of release 1.3
-(*Clean-checkout sign-off and release 1.3*). The ``clk_core`` port register
-furthest from the mean is ``u_ingress.in_tag[10]`` at every corner. The
-``clk_pm`` port registers lie within 0.71 ps of their mean at every corner.
+The table is from the top's whole sign-off run of release 1.5
+(*Clean-checkout sign-off and release 1.5*). The ``clk_core`` port register
+furthest from the mean is ``u_ingress.g_slice[2].slice_q[0]`` at SS and TT
+and ``u_ingress.g_slice[2].slice_q[30]`` at FF. The ``clk_pm`` port
+registers lie within 0.39 ps of their mean at every corner.
 No check reports the longest ``clk_pm`` insertion delay or its skew over all
 registers.
 
 A chip-level run that reads the top's Liberty view sees the tree as a
-``clk_core`` insertion delay of 464.0 ps at SS, 360.8 ps at TT and 301.6 ps
-at FF, and a ``clk_pm`` one of 66.5, 52.9 and 44.8 ps, taken at the smallest
-slew and load of each table (release 1.3 views).
+``clk_core`` insertion delay of 480.7 ps at SS, 369.6 ps at TT and 307.4 ps
+at FF, and a ``clk_pm`` one of 143.8, 110.0 and 90.3 ps, taken at the smallest
+slew and load of each table (release 1.5 views).
 
 Resets
 ------
@@ -405,7 +407,7 @@ the reference for the edges and the outcome of each reset.
      - Clears
      - Keeps
    * - ``rst_core_n``
-     - Low at 4 rising edges of ``clk_core``, at least 3.4 ns
+     - Low at 4 rising edges of ``clk_core`` (a pulse of unknown phase needs 3.4 ns)
      - Every valid bit of the pipeline and every result in flight, the OR
        masks of all eight tiles, the default action (to zero), the memory
        test with ``bist_done`` and ``bist_fail``. While it acts, tiles 4 to
@@ -413,9 +415,10 @@ the reference for the edges and the outcome of each reset.
      - Comparators, term masks, the action table, the power sequencer and
        ``pm_off_ack``
    * - ``rst_pm_n``
-     - Low at 4 rising edges of ``clk_pm``, at least 40.1 ns
-     - The power sequencer, which returns to Off, and through it the OR
-       masks of tiles 4 to 7
+     - Low at 4 rising edges of ``clk_pm`` (a pulse of unknown phase needs 40.1 ns)
+     - The power sequencer, which returns to Off once the core side
+       reports the switched reset, and through it the OR masks of tiles 4
+       to 7
      - Tiles 0 to 3, the key port, the action table, the default action and
        the memory test
 
@@ -430,7 +433,7 @@ test first.
 The four-state reset run held both resets low for exactly the minimum
 length from an unknown state, and the control outputs were known from the
 end of the reset on (*Isolation and reset checks*). It passed again on the
-release 1.3 netlists (*Clean-checkout sign-off and release 1.3*).
+release 1.5 netlists (*Clean-checkout sign-off and release 1.5*).
 
 Rails, bumps and currents
 -------------------------
@@ -584,10 +587,15 @@ those filters match nothing until they are loaded again.
 
 The special cases follow the same states. A fall of ``pm_pgood`` while the
 rail is on starts the power-down as ``pm_off_req`` does, but the board must
-still keep ``VDD_SW`` up until ``pm_off_ack`` is high. After ``rst_pm_n`` the
-sequencer starts with ``pm_off_ack`` high, as after step 4, and then powers
-the tiles up through steps 6 and 7 once ``pm_pgood`` is high and
-``pm_off_req`` low. This is also the power-on sequence of the chip.
+still keep ``VDD_SW`` up until ``pm_off_ack`` is high. Once it has asked for
+power, the board keeps ``VDD_SW`` up and ``pm_pgood`` high until
+``pm_off_ack`` has fallen, since the power-up runs to its end first. A reset
+of ``rst_pm_n`` takes the sequencer through steps 2 and 3: it raises
+``pm_off_ack`` only once the core side reports the tiles clamped and held in
+reset, at the fifth ``clk_pm`` edge after the first that samples the reset
+low. The sequencer then powers the tiles up through steps 6 and 7 once
+``pm_pgood`` is high and ``pm_off_req`` low. This is also the power-on
+sequence of the chip.
 
 The four-state isolation run drove all outputs of tiles 4 to 7 to X once
 ``pm_off_ack`` was high. No X reached an always-on flop, and all 600 lookups
@@ -601,8 +609,8 @@ second sends writes at tiles 4 to 7 while they are off, with the rail up and
 then down. None reached the tiles, and all 1,768 lookups were correct. Both
 runs keep writes out of the power-up window above, and neither covers a
 power-down started by ``pm_pgood`` falling or a reset during a power
-cycle. All three runs gave the same counts on the release 1.3 netlists
-(*Clean-checkout sign-off and release 1.3*).
+cycle. All three runs gave the same counts on the release 1.5 netlists
+(*Clean-checkout sign-off and release 1.5*).
 
 Power intent
 ------------
@@ -673,14 +681,14 @@ The block has full scan with 36 chains, each on one clock. Scan flops have
    * - 32, 33, 34
      - the top's chains
      - ``clk_core``
-     - 589, 587, 589
+     - 589, 588, 587
    * - 35
      - power sequencer and its synchronizers' outputs
      - ``clk_pm``
      - 13
 
 The lengths are those that the scan shift check traced on the final layouts
-(*Clean-checkout sign-off and release 1.3*).
+(*Clean-checkout sign-off and release 1.5*).
 
 To shift, ``test_mode`` and ``scan_en`` are held high and the chains are
 clocked at up to 200 MHz. ``test_mode`` opens the clamps, so the chains of
@@ -692,11 +700,11 @@ tiles' reset from the core reset alone. Because the clamps are open,
 The scan shift check shifted a pattern through every chain of the final
 layouts in the simulator, the ``clk_core`` chains with ``clk_pm`` stopped and
 then chain 35 with ``clk_core`` stopped (*Scan shift check*, and
-*Clean-checkout sign-off and release 1.3*). That simulation has zero delays.
+*Clean-checkout sign-off and release 1.5*). That simulation has zero delays.
 The shift timing comes from the flat timing check, which in mode ``shift``
 times every endpoint, the functional paths at the shift clocks included. It
-gives setup +1,839.5 ps at SS and hold +7.2 ps at FF on the release 1.3
-layouts (*Clean-checkout sign-off and release 1.3*). Capture is neither
+gives setup +1,881.4 ps at SS and hold +7.2 ps at FF on the release 1.5
+layouts (*Clean-checkout sign-off and release 1.5*). Capture is neither
 simulated nor timed as a separate mode, and we deliver no test patterns or
 fault coverage. The SRAM is covered by its memory test.
 
@@ -733,9 +741,9 @@ The action table has a March C- test (1,280 operations over 128 words).
      - the key port opens at the first edge after ``bist_done`` has fallen,
        and the table reads all zeros
 
-A March takes 1,293 to 1,300 cycles from ``bist_run`` rising to
-``bist_done``, about 1.08 us at most at 1.2 GHz. The testbench measured
-1,293 cycles (*Clean-checkout sign-off and release 1.3*). The default
+A March takes 1,293 cycles (1.08 us at 1.2 GHz), counted as *Eumelanin-PFE
+interface*, section Memory test, counts them, and the testbench measured
+that count (*Clean-checkout sign-off and release 1.5*). The default
 action, the tiles and the power state are untouched, so filters that are
 still enabled return all-zero actions (drop) until their entries are written
 again. A core reset ends a March at once and clears ``bist_done`` and
@@ -765,8 +773,8 @@ input is tied to.
      - 2 scan flops, 8 gates, an inverter, a buffer and a tie-low cell
    * - ``eumelanin_pfe``
      - 18
-     - left strip 1, bottom strip 8, central channel 6, the vertical channel
-       between tiles 6 and 7 2, and the result group beside the SRAM
+     - left strip 1, bottom strip 9, central channel 5, the vertical
+       channels 2, and the result group beside the SRAM
      - 4 scan flops (16 in the result group), 12 gates, an inverter, a
        buffer, a clock gate and a tie-low cell
 
@@ -786,21 +794,19 @@ the test program. The tile is one master placed eight times, so a change
 inside it changes all eight copies, and the spares of tiles 4 to 7 are on
 ``VDD_SW``. The top's spares are on ``VDD``.
 
-ECO 1
------
+Match field
+-----------
 
-ECO 1 changes the routed release 1.3 top in metal and vias alone, so that
-the result record tells the queue manager which filter matched
-(*Eumelanin-PFE plan*, section ECO 1). At the ports only the meaning of
-``res_action[23:16]`` changes (*Eumelanin-PFE interface*, section Action
-record and default action):
+From release 1.4, bits [23:16] of ``res_action`` tell the queue manager
+which filter matched (*Eumelanin-PFE interface*, section Action record and
+default action):
 
 .. list-table::
    :header-rows: 1
 
    * - Bits of ``res_action``
-     - Release 1.3
-     - ECO 1
+     - Up to release 1.3
+     - From release 1.4
    * - ``[23]``
      - entry or default action as written
      - 1 when a filter matched, 0 for the default action
@@ -808,73 +814,10 @@ record and default action):
      - entry or default action as written
      - number of the filter that matched, 0 when none matched
 
-The pins, their timing budgets and every other field are unchanged. The
-ECO top's LEF abstract, its three SDC files and its UPF are byte for byte
-those of release 1.3. Its netlist, SPEF, GDS and Liberty views differ.
-
-``make handoff`` builds the ECO top's views in
-``build/handoff/eumelanin_pfe_eco1/``, with the same files and names as in
-``eumelanin_pfe/``, and ``make handoff-eco1`` builds them alone. They are
-checked like the base top's and read at the chip level in
-``build/handoff/chip_read_eco1/``, against the ECO top's own sign-off. The
-read takes the arrivals of `Budgets`_ as they stand and passed. Its 22
-checks of the timing view gave 17 passes, 5 known differences and no
-failure, as for release 1.3. The new registers move the mean ``clk_core``
-arrival by 0.04 ps at FF, so the sign-off picks ``u_gather.gathered[12]``
-there as its reference register, whose late arrival is 300.0 ps against the
-299.9 ps of the table. The other arrivals that the sign-off reports are
-those of the table.
-
-The spare list ``eumelanin_pfe_eco1_spares.csv`` holds the 364 spares that
-are still free. It leaves out the 8 that ECO 1 uses, all of the result group
-g17:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spares
-     - Cell
-     - Use
-   * - ``spare_g17_flop0`` to ``spare_g17_flop6``
-     - ``SDFHx1``
-     - ``filter_q[0]`` to ``filter_q[6]``, on no scan chain
-   * - ``spare_g17_inv0``
-     - ``INVx1``
-     - address bit 1 of the SRAM in true polarity
-
-Group g17 keeps 9 of its 16 flops, so none of the 97 result registers has 16
-free spare flops within 30 um any more. Every other logic cell still has 4
-flops and 12 gates within its radius.
-
-The ECO top's whole sign-off (``signoff/eumelanin_pfe_eco1.toml``) passed
-on the working tree in the run of 08:57 to 10:26 with ``--record``, and in
-the clean checkout of release 1.4, the frozen check among its 30 checks (no
-change to the base layers, ports, pins, outline or clock tree beyond the 7
-new sinks that it lists, and none on V5 to M9). Its figures, beside those of
-release 1.3 (*Clean-checkout sign-off and release 1.3*; *Clean-checkout
-sign-off and release 1.4*):
-
-.. list-table:: Figures of the ECO top's whole sign-off run
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.3
-     - ECO 1
-   * - Setup at SS, worst
-     - +48.9 ps
-     - +48.9 ps
-   * - Hold at FF, worst
-     - +10.1 ps
-     - +10.1 ps
-   * - Power at SS, sustained window of the workload
-     - 86.09 mW
-     - 86.10 mW
-   * - Static drop (limit 2.0%)
-     - 1.27% ``VDD``, 1.11% ``VDD_SW``, 1.78% ``VSS``
-     - 1.27% ``VDD``, 1.11% ``VDD_SW``, 1.78% ``VSS``
-   * - Cells, routed
-     - 11,519, 372 of them spares
-     - 11,519, none added, removed, resized or moved, 364 spares free
+Release 1.4 made the field as a metal change on the routed release 1.3 top
+(ECO 1). Release 1.5 carries it in the RTL and lays the top out again, so
+its views are new throughout, and every spare of the list is free. The
+pins, the port budgets and every other field are those of release 1.4.
 
 What is open
 ------------

@@ -147,8 +147,8 @@ cleared. The cost is two cycles before reset acts, which the minimum lengths
 in *Eumelanin-PFE interface* include.
 
 The key port opens from the core reset alone, at a fixed edge after its
-release. The power sequencer's state only decides whether writes to tiles 4
-to 7 land. Tiles 0 to 3 then keep working whatever the board's regulator
+release. Outside ``test_mode``, the power sequencer's state only decides
+whether writes to tiles 4 to 7 land. Tiles 0 to 3 then keep working whatever the board's regulator
 does, and the parser, which has no backpressure, never loses keys to a
 power event on the other rail.
 
@@ -173,10 +173,17 @@ switched domain with no top cell on it.
 The core side applies the switched tiles' reset only once both columns are
 clamped, whatever the sequencer asks, so no reset of either domain can clear
 a switched tile's filters while its matches still reach the gather register.
-The sequencer resets to isolation and switched reset requested, and after a
-reset of ``clk_pm`` alone it runs the power-up sequence again. ``test_mode``
+The sequencer resets to isolation and switched reset requested, and raises
+``pm_off_ack`` only once the core side reports the switched reset, as in a
+power-down. It trusts that report from its second reset edge on, when the
+requests have stood for a ``clk_pm`` cycle, so a report left from before the
+reset cannot raise the acknowledgement ahead of the clamps. Once in Off it
+stays there for the rest of its reset. After a reset of
+``clk_pm`` alone it then runs the power-up sequence again. ``test_mode``
 forces the clamps open and takes the switched reset from the core reset
-alone, because the sequencer's flops are on a scan chain.
+alone, because the sequencer's flops are on a scan chain. The write gate of
+tiles 4 to 7 follows the same condition, so in ``test_mode`` writes land
+whatever the sequencer's state.
 
 Memory test
 -----------
@@ -260,12 +267,12 @@ their cause*, section The hold budget of a key bit). The layout therefore:
 * clocks the registers that capture a key input 35 ps (at SS) before the
   other top registers. The tree script finds them from the key ports
   through buffers, and the clock gates whose registers are all key registers
-  get a target of their own. On the built layout their late arrival at FF
-  came 32.7 ps earlier than in release 1.1 and the reference register's
-  early arrival 17.4 ps earlier, so the worst key bit lacks 23.7 ps before
+  get a target of their own. On release 1.2's layout their late arrival at
+  FF came 32.7 ps earlier than in release 1.1 and the reference register's
+  early arrival 17.4 ps earlier, so the worst key bit lacked 23.7 ps before
   repair instead of 40.0. The mean, which holds them, moves with them, and
-  they stay within 32 ps of it, inside the sign-off's 5% of the period
-  (41.7 ps) for registers on port paths. Setup
+  they must stay within the sign-off's 5% of the period (41.7 ps) of it, as
+  registers on port paths. Setup
   of the key inputs (330 ps budget) and of the stage after the input
   register (into the tiles) have room for it;
 * lets the tiles lead the top's registers by 10 ps at SS, down from 25 ps.
@@ -273,30 +280,41 @@ their cause*, section The hold budget of a key bit). The layout therefore:
   register among the tiles' 53,584, since they set the flat mean. With the
   25 ps lead and the key registers leading, that register's early arrival
   lay 21.7 ps before the top's reference's at FF, and the key inputs missed
-  flat hold by 1.5 ps. With 10 ps the two lie 1.0 ps apart on the built
-  layout. The tiles' scan outputs into the ``scan_out`` ports lose that
-  setup, and the sign-off's setup at SS is 43.8 ps;
-* delays a key register group only when it lacks more than a delay buffer
-  adds (``clock_key_tolerance``, 22 ps at SS). The other groups take a
-  buffer once they lack 10 ps. With the spares in, four of the eight key
-  slices lacked 12 to 13 ps, took a buffer of about 22 ps and landed 10 ps
-  after their target, so every bit of those slices needed a second hold
-  cell (1,046 on the key inputs). Left alone, the key registers lie within
-  37 ps of the mean at SS (a tag register the farthest), inside the
-  41.7 ps;
+  flat hold by 1.5 ps. With 10 ps the two lay 1.0 ps apart on release
+  1.2's layout. The tiles' scan outputs into the ``scan_out`` ports lose
+  that setup;
+* delays a key register group only when it lacks more than 18 ps
+  (``clock_key_tolerance``), near what a delay buffer adds (about 22 ps at
+  SS). The other groups take a buffer once they lack 10 ps. With the spares
+  in, four of the eight key slices lacked 12 to 13 ps, took a buffer and
+  landed 10 ps after their target, so every bit of those slices needed a
+  second hold cell (1,046 on the key inputs). A group left early must still
+  stay within the 41.7 ps of the mean, which lies about 18 ps after the key
+  registers' target. With the tolerance at 22 ps, four tag registers lay
+  41.8 ps from it on the first layout of release 1.5. At 18 ps the key
+  registers lie within 36.7 ps of the mean at SS (a key slice register the
+  farthest);
 * repairs hold only at ends under the margin. The repair otherwise keeps
   slack in hand at ends that meet the margin too, and in release 1.1 it put
   1,285 cells on the global routes for 52 ends that missed;
 * pads the key and test inputs' minimum delay by 5 ps (``input_hold_pad``,
   20 ps before) in the repair steps alone, for flat timing. The repair gives
   the key bits its margin plus the pad, and flat timing reads them that much
-  less the 1.0 ps between the two references: 16.1 ps on the built layout,
-  over the 10 ps that the repair aims at everywhere;
+  less the distance between the two references: 16.1 ps on release 1.2's
+  layout and 16.8 ps on release 1.5's, over the 10 ps that the repair aims
+  at everywhere;
+* repairs the inputs' hold against two reference registers: the one that
+  the SDC picks for both corners of the repair session, and the register
+  nearest the FF mean on the stage's own parasitics, which the sign-off's
+  session of the FF corner alone also picks where the two extractions
+  agree. The SDC picks its register when it is read, before any
+  parasitics: on the third layout of release 1.5 that register lay 20 ps
+  after the FF mean, and the sign-off read -0.1 ps of hold on a key bit;
 * repairs hold to 10 ps after the tree and on the global routes
-  (``hold_margin``), and to 12 ps in the routed ECO (``eco_hold_margin``,
-  5 ps before). With nothing kept in hand the ECO's margin is what the
-  sign-off sees. It needs 8 ps at FF, and its own extraction read ends that
-  the ECO had left at 10 ps up to 2.6 ps lower.
+  (``hold_margin``), and to 14 ps in the routed ECO (``eco_hold_margin``).
+  With nothing kept in hand the ECO's margin is what the sign-off sees. The
+  top's own target is 8 ps at FF, and the sign-off's extraction read ends
+  that the ECO had left at 12 ps up to 4.9 ps lower.
 
 The job's own targets, measured with ``make hold-cells`` and the sign-off on
 the rebuilt layout (release 1.1 in brackets): at most 779 hold cells on the
@@ -527,21 +545,28 @@ strip one, the right strip two and the vertical channels one each, 22 in
 all. Groups at the ends of the bands serve two bands at once. Groups are
 chosen by a greedy cover (each new group where it covers the most logic
 cells that no group covers yet) and then merged in pairs wherever one place
-covers what two covered alone. On release 1.2 that gives 18 to 19 groups.
-The built layout has 18: one in the left strip, eight in the bottom strip,
-six in the central channel, two in the vertical channel between tiles 6 and
-7 (beside the isolation and handshake registers there), and the result
-group in the right strip. ``flow/spares/regions.csv`` holds these counts
-for the spare check.
+covers what two covered alone. The repair later gives each tile input
+that a tie cell drives a tie cell of its own beside the pin, so those pins
+count as logic just outside the tile's halo. On release 1.2 the cover gives
+18 to 19 groups. Release 1.5's layout has 18: one in the left strip, nine in
+the bottom strip, five in the central channel, two in the vertical channels
+(beside the isolation and handshake registers and the top's cells there),
+and the result group in the right strip. ``flow/spares/regions.csv`` holds
+these counts for the spare check, and a new layout takes them from its own
+cover.
 
 The result registers (the 97 registers of ``res_valid``, ``res_action`` and
 ``res_tag``, x = 390 to 422 um, y = 97 to 124 um) need 16 spare flops within
 30 um. Their centroid lies over the SRAM, so the result group stands at the
-mouth of the central channel beside the SRAM (about x = 398.5 um,
-y = 110.7 um), where its farthest result register is 27 um away. It carries
-12 flops on top of the usual mix. The 18 groups take 59.7 um2, 4.2% of
-release 1.2's 1,407.5 um2 of standard cells, against 5%. The strips and
-channels take them without a change of outline.
+free point where the farthest result register lies nearest, if no other
+group's point has them all within 24 um, which leaves 3 um for the group's
+spread and 3 um for registers that move later. In release 1.5 that is the
+mouth of the central channel beside the SRAM (x = 401 um, y = 112 um), with
+the farthest result register 23.9 um from the point at the spare stage and
+26.1 um from the group's flops on the routed layout. It carries 12 flops on
+top of the usual mix. The 18 groups take 59.7 um2, 4.2% of release 1.2's
+1,407.5 um2 of standard cells, against 5%. The strips and channels take
+them without a change of outline.
 
 Placement
 ~~~~~~~~~
@@ -592,235 +617,41 @@ of at most 560 ps at SS; the drop on every rail within its limit and within
 the top. Cells, standard-cell area and power are reported with the spares and
 without them.
 
-ECO 1
------
+Match field
+-----------
 
-From release 1.4 the result record tells the capture DMA queue manager
-whether a filter matched and which one. Bits [23:16], reserved until then and
-returned as written, carry a match bit and the filter's number
-(*Eumelanin-PFE interface*, section Action record and default action). The
-other fields, the zero between results, the latency of 12 cycles with one
-result a cycle, the rule that a record belongs to the configuration under
-which its packet was evaluated, and the memory test are unchanged. The change
-is made as a functional ECO in metal and vias alone on the routed release 1.3
-top. We treat the base layers as made, and the tile does not change.
+Bits [23:16] of the result record tell the capture DMA queue manager
+whether a filter matched and which one: bit 23 is set on a match and bits
+[22:16] give the filter's number (*Eumelanin-PFE interface*, section Action
+record and default action). A 7-bit register ``filter_q`` in ``u_table``
+(``pfe_action_table``) holds the number at stage 11. It is clocked like
+``hit_q`` and ``tag_q``, through the stage 11 clock gate, and takes the
+table port's address. At a lookup that address is the encoded filter number,
+because an entry write or the memory test never shares a lookup's slot. The
+bench checks the field of every result against the model, which takes the
+number from the match vector, so a lookup that shared its slot would show as
+a wrong field. The exclusion itself is not proved. Entries and the default
+action still store their bits [23:16], which the result does not return, and
+synthesis drops the 8 upper default-action registers, which nothing reads.
 
-Sources
-~~~~~~~
-
-The frozen design (``rtl/``, ``model/``, ``tb/``, ``constraints/`` and both
-levels' layout scripts) is not edited, so make still rebuilds the release 1.3
-databases. The ECO lives in ``eco/eco1/``:
-
-* ``rtl.patch`` for ``pfe_action_table.sv``, and the patches of the reference
-  model and the testbench;
-* ``netlist.csv``, the edit list of 54 rows, each giving an instance, a pin
-  and the net that the pin moves to;
-* ``start.sha256``, the checksum of the release 1.3 top's final DEF, the
-  database that the edit list was made for.
-
-``make eco1-src`` applies the patches to a copy under the build folder, and
-``designs/eumelanin_pfe_eco1.json`` names that copy. The ECO is signed off
-with ``signoff/eumelanin_pfe_eco1.toml``, which takes the same locked limits
-and the same modes, macros and power settings as the top. Its ``[frozen]``
-table starts from the release 1.3 top's final DEF and keeps the base layers,
-ports, pins, pin order, outline and clock tree. The sign-off holds every
-layer that ``[frozen]`` names unchanged, so the table names the layers that
-must not change (V5 and M6 to M9), and the layers that the change touches
-(M1 to M5, V1 to V4) are given here and in the ECO 1 record.
-
-RTL change
-~~~~~~~~~~
-
-A new 7-bit register ``filter_q`` in ``u_table`` (``pfe_action_table``) holds
-the filter number at stage 11. It is clocked like ``hit_q`` and ``tag_q``,
-through the stage 11 clock gate ``u_stage11_gate`` (enabled by ``lookup``),
-and takes the table port's address ``ram_addr``. At a lookup that address is
-the encoded filter number, because an entry write or the memory test never
-shares a lookup's slot. The bench checks the field of every result against
-the model, which takes the number from the match vector, so a lookup that
-shared its slot would show as a wrong field. The exclusion itself is not
-proved. An assertion at the table port fired in the bench's three runs that
-start from a random state, at their first edge and before reset had acted,
-and was taken out, since nothing in the RTL can tell that reset has acted. The result mux returns
-``{1, filter_q}`` in bits [23:16] for a hit and ``8'h00`` for the default
-action. The RTL keeps ``default_action`` 64 bits wide: the register still
-stores what a default-action write gives, as the interface says, and its 8
-upper registers stay in the layout, since a metal change cannot remove them.
-Synthesis drops them from its own netlist, and equivalence passes with them
-present.
-
-The register takes the port address rather than the encoder's output so that
-a metal change can reach it. Synthesis merged the encoder's last stage with
-the port mux, and the routed top has no net that carries the encoder's index
-alone. The SRAM address nets are the only place where the index exists.
-
-No functional patch tool is available, since the router's netlist update
-adds new cells, which a metal change cannot, and the edit list moves existing
-pins only. The patched RTL, synthesized with the top's own script, gives 4,236
-cells and 1,777 registers, against 4,248 and 1,778 for release 1.3. The
-seven bits of ``filter_q`` are new, and synthesis removes
-``default_action[23:16]``, which nothing reads any more. Compared with the
-base netlist, the fan-in cones of the result registers differ only at
-``res_action[23:16]``, apart from the new ``filter_q[6:0]``.
-
-Netlist edit
-~~~~~~~~~~~~
-
-In the routed top each bit k of ``res_action`` is loaded from an ``AO32``.
-A1 is on the hit enable (``lookup_q & hit_q & ~rst``), A2 and A3 on
-``rd_out[k]``, B1 on ``default_action[k]`` through an inverter of the
-register's QN, and B2 on the no-hit enable (``lookup_q & ~hit_q & ~rst``).
-The inverter is there because the flops are ``SDFHx1`` with a QN output
-only.
-
-For bit 16 + j (j = 0 to 6) the edit makes the following moves:
-
-* The spare flop ``spare_g17_flop``\ *j* becomes ``filter_q[j]``. Its D takes
-  SRAM address bit j and its clock pin goes to the stage 11 leaf net
-  ``clknet_0__06188_``. SI and SE stay tied low.
-* The flop's QN drives the inverter of ``default_action[16+j]``, whose input
-  is moved off the default register.
-* The inverter's output now drives the ``AO32``'s A2 and A3, which leave
-  ``rd_out[16+j]``. B1 moves to the hit enable, so B1 and B2 are never high
-  together and the cell gives the hit enable ANDed with ``filter_q[j]``.
-
-For bit 23, A2, A3 and B1 of its ``AO32`` all move to the hit enable, and the
-bit becomes the hit enable itself.
-
-The address is tapped where it has true polarity below M6. Bits 0, 3 and 6
-take the SRAM pin nets after their last buffer. The pin nets of bits 2, 4 and
-5 run on M6 or M7, and those bits take the true-polarity net ahead of the
-last buffer instead. Bit 1 has no true-polarity net below M6, and the spare
-inverter ``spare_g17_inv0`` turns its complement ``_06467_`` into a new net
-(``eco1_filter_addr1``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Role
-     - Taken from
-   * - ``spare_g17_flop0`` to ``spare_g17_flop6`` (``SDFHx1``)
-     - ``filter_q[0]`` to ``filter_q[6]``
-     - spares of the result group g17
-   * - ``spare_g17_inv0`` (``INVx1``)
-     - true polarity of address bit 1
-     - spares of the result group g17
-   * - 7 ``INVx1``, ``_10309_`` to ``_10321_`` (odd numbers)
-     - invert ``filter_q`` for the ``AO32``
-     - freed inverters of ``default_action[22:16]``
-   * - 8 ``AO32``, ``_10310_`` to ``_10322_`` (even numbers) and ``_10324_``
-     - result mux of bits [23:16]
-     - the same cells, with inputs moved
-
-Some cells are left in place without a function. The inverter of
-``default_action[23]`` keeps its input on the register and has its output
-open. The eight registers of ``default_action[23:16]`` are still written and
-stay in their scan chain, which is all they drive, apart from that dead
-inverter. The SRAM's ``rd_out[23:16]`` now feed only the memory test.
-
-Scan and clock
-~~~~~~~~~~~~~~
-
-The new flops join no scan chain, so the ECO top is no longer full scan,
-which the requirements ask for. This is an unmet requirement of release 1.4.
-Their D inputs and the cones behind QN (7 flops, 7 inverters and the A2 and
-A3 pins of 7 ``AO32`` cells) cannot be observed or controlled by scan, and in
-capture ``res_action[22:16]`` load from state that no pattern sets, so a
-pattern generator must mask those 7 bits. Linking the flops into a chain
-would have meant rewiring the scan input of a chain neighbour, 7 more
-connections between flops a few microns apart with no spare delay cell for
-their hold in shift, a new chain length and scan shift test, and more nets
-on the scan routes. In shift the flops go on capturing the address, since SE
-is low, which is harmless. The chain trace of ``make checks`` takes the list
-of spares in use, counts their flops as the design's own, and allows off the
-chains only those that the list marks so.
-
-The 7 clock pins are added to an existing leaf of the stage 11 clock, the
-``BUFx16f`` after ``u_stage11_gate``, whose net is routed on M1 to M5 and has
-40 sinks instead of 33. The new sinks sit 3 to 5 um from that buffer. The
-``[frozen]`` table lists them as exceptions to the clock tree, with that
-reason.
-
-Routing
-~~~~~~~
-
-The ECO stage routes only the 42 nets that gained or lost a pin (8 new and 34
-existing), on M2 to M5. The global router gets M2 to M5, and each touched net
-gets that range of its own. The detailed router's layer range stays the
-base's, because lowering it makes the router route anew every net with wire
-above the new range. The first trial did that to 2,505 nets and ended with
-25,757 violations. A second trial with the base's range and no range per net
-put M6 jogs on 4 touched nets.
-
-The change touches M1 (via enclosures at the pins), V1, M2, V2, M3, V3, M4, V4
-and M5, nine masks. Nothing changes on M6 and above, and no component,
-special net or pin changes, the fill included. The router moved no net
-outside the 42, and it finished with 0 violations and 0 wiring faults.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The figures below come from the flat timing of ``make checks-eco1`` (both
-levels' netlists and SPEF) and from the ECO's sign-off timing run against
-release 1.3's. Paths into the SRAM are estimates, since its timing view is
-typical only.
-
-* Address to ``filter_q``, setup at SS. The worst path runs from
-  ``u_gather.gathered[33]`` through the encoder and the port mux to
-  ``filter_q[1]`` (``spare_g17_flop1``) with +96.3 ps.
-* The address nets also address the SRAM. Each gains one flop input and its
-  wire, and the SRAM's address pins lose up to 29 ps of setup at SS (bit 2,
-  +105.6 to +77.0 ps; bits 1 and 5 lose 25 ps each).
-* The hit enable gains 10 pins (B1 of 7 ``AO32`` cells and A2, A3 and B1 of
-  bit 23's), and every ``res_action`` bit loses 15 to 17 ps at SS
-  (``res_action[16]``: +141.9 to +124.6 ps).
-* Out of ``filter_q``, through the freed inverter and the ``AO32`` into
-  ``res_action``: one short cycle, +531.0 ps of setup at SS. The same path
-  is the tightest hold of the change, +52.6 ps at FF (``filter_q[1]`` to
-  ``res_action[17]``).
-* Hold into ``filter_q`` at FF. The shortest paths come from the BIST's
-  address counter and the entry-write register through 3 to 4 cells of the
-  port mux, and the worst has +75.0 ps (``u_bist.address[5]`` to
-  ``filter_q[5]``).
-* The stage 11 leaf carries 7 more clock pins and their wire. The worst hold
-  at its old sinks, at the scan input of ``tag_q[25]``, goes from +16.1 to
-  +14.7 ps.
-
-The ECO top's worst setup (+48.9 ps) and hold (+10.1 ps) in every mode are
-release 1.3's, since no path of the change comes near them.
-
-Targets
-~~~~~~~
-
-* One ``make signoff`` from a clean checkout gives SIGNOFF PASS for
-  ``pfe_tile``, ``eumelanin_pfe`` and ``eumelanin_pfe_eco1``, and every own
-  check passes on the ECO top.
-* The frozen check passes, and no wire or via changes on M6 and above. The
-  nets routed again are only the changed ones and those that the router had
-  to move, which are counted.
-* The ECO top keeps the margins of release 1.3: setup of at least +25 ps and
-  hold of at least +8 ps in every mode, flat timing of at least +10 ps setup
-  and +5 ps hold, flat hold of the key inputs at FF of at least 10 ps, skew
-  over both levels of at most 90 ps at SS and FF, insertion of at most
-  560 ps at SS, and the drop within its limits and within 3% over both
-  levels.
-* The worst path through the new field is named with its slack at SS and FF.
-* The spares used are listed, and the spare capacity bars are run on the ECO
-  top, giving how many logic cells lose a bar.
-
-With 7 of group g17's 16 flops in use, every one of the 97 result registers
-falls below the bar of 16 spare flops within 30 um, and a later change on
-the result path has 9 flops left in g17. No logic cell loses its bar of 4
-flops or 12 gates.
+Release 1.4 made this change in metal and vias alone on the routed release
+1.3 top, from that top's spare cells (*ECO 1 on the release 1.3 top*). From
+release 1.5 the field is in the RTL and the top is laid out again, so the
+new layout needs no metal change. The ECO's patches, edit list and scripts
+(``eco/eco1/``, ``flow/eco1.mk``, ``flow/eco1_bench.mk``,
+``flow/eco1_handoff.mk``, ``flow/eco/``, ``designs/eumelanin_pfe_eco1.json``
+and ``signoff/eumelanin_pfe_eco1.toml``) stay in the tree outside the build
+and CI, and they run at commit ``c08eec3``.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``12e568a``, after the first pass of both levels
-to GDS and their sign-off runs. The only RTL change that the layout asked
-for registers the tile's write match at S0 (*Tile write match at S0*).
-From here on an RTL change needs a reason from a report, a review or a
-failing test, and a record in ``runs/`` that names it. ECO 1 leaves the
-frozen RTL as it is and carries its own change as a patch (*ECO 1*).
+to GDS and their sign-off runs. An RTL change since then needs a reason from
+a report, a review or a failing test, and a record in ``runs/`` that names
+it. There have been three: the layout asked for the tile's write match to be
+registered at S0 (*Tile write match at S0*), the result record gained the
+match field (section Match field), and two defects of the top were repaired, the
+write gate of tiles 4 to 7 in ``test_mode`` and the order of isolation and
+``pm_off_ack`` after a sequencer reset (*Writes in test mode and the
+acknowledgement after a sequencer reset*).

@@ -8,7 +8,7 @@ by the record's section. Every row down to the top's first whole sign-off run
 (started at 21:52) is from 2026-12-25, and every row after it, from the top
 of 02:17 on, is from 2026-12-26, the rows of release 1.3, from the
 spare cells' first build (23:18) on, run into 2026-12-27, and the rows of
-ECO 1 and release 1.4 are from 2026-12-27.
+ECO 1, release 1.4 and release 1.5 are from 2026-12-27.
 
 A figure is given only where the record states it. "not recorded" marks a
 figure that the record does not give, and "n/a" one that the run has no use
@@ -721,3 +721,50 @@ the working tree (*ECO 1 on the release 1.3 top*).
      - cell area as release 1.3
      - bench 13 of 16: the table port's assertion fired before reset in the
        three runs from a random state; the assertion was taken out
+   * - *Writes in test mode and the acknowledgement after a sequencer reset*
+     - top
+     - bench in the simulator and the sign-off's Verilator bench, on the RTL
+       before and after the repairs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - before: ``power`` fails on case A, ``pm_reset`` counts 48 of 144
+       lookups through the clamps after ``pm_off_ack``; after: all runs
+       pass, 0 of 144
+   * - *Clean-checkout sign-off and release 1.5*, layout 1
+     - top
+     - routed, sign-off's slack and clocks, spare check
+     - +40.8
+     - 0.0
+     - +3.2
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+     - port skew 41.75 ps over the bound of 41.67; spare counts 21 groups
+       against 18
+   * - *Clean-checkout sign-off and release 1.5*, layouts 2 to 5
+     - top
+     - routed, sign-off's slack and clocks, spare check
+     - +38.2 to +47.5
+     - 0.0
+     - -0.1 to +9.3
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+     - reference register of the inputs' hold, key tolerance and ECO hold
+       margin; layout 5 fails the spare capacity bars
+   * - *Clean-checkout sign-off and release 1.5*, layout 6
+     - top
+     - routed, sign-off's slack and clocks, ``make checks``, ``--record``
+       on the working tree
+     - +43.8
+     - 0.0
+     - +8.5
+     - 0 (global route)
+     - 0 router violations
+     - cell area 1,486.9 um2
+     - port skew 36.7 ps; hold cells 1,066 (key inputs 590); spare check
+       passes with 18 groups
