@@ -202,6 +202,14 @@ module pfe_tb;
   longint post_ack_live = 0;
   longint live_edge = 0;
 
+  // Lookups accepted once pm_off_ack fell at the end of a power-up
+  longint post_fall_checked = 0;
+  longint post_fall_isolated = 0;
+  longint post_fall_minimum = 0;
+  longint ack_fall_edge = NEVER;
+  longint fall_edge = NEVER;
+  int fall_window = -1;
+
   int max_latency = 0;
   longint accepted_lookups = 0;
   longint results_seen = 0;
@@ -230,6 +238,8 @@ module pfe_tb;
   function automatic void report_post_ack();
     $display("%0d of %0d lookups met the clamps after pm_off_ack rose and saw tiles 4 to 7 live",
              post_ack_live, post_ack_checked);
+    $display("%0d of %0d lookups met the clamps after pm_off_ack fell and saw tiles 4 to 7 isolated",
+             post_fall_isolated, post_fall_checked);
   endfunction
 
   function automatic void fail(string message);
@@ -348,8 +358,10 @@ module pfe_tb;
 
     // A fall of pm_off_ack inside a clk_pm reset, as at P+2 in a power-up,
     // does not end a power-up
-    if (pm_off_ack === 1'b0 && ack_at_edge === 1'b1 && !pm_reset_settling)
+    if (pm_off_ack === 1'b0 && ack_at_edge === 1'b1 && !pm_reset_settling) begin
       ack_fell = 1'b1;
+      ack_fall_edge = edge_n;
+    end
     if (pm_off_ack === 1'b1 && ack_at_edge === 1'b0) begin
       ack_rise_edge = edge_n;
       ack_rise_test_mode = test_mode;
@@ -363,6 +375,10 @@ module pfe_tb;
       live_edge = edge_n;
       if (!test_mode)
         model.reset_switched();
+      if (!test_mode && edge_n == ack_fall_edge) begin
+        fall_edge = edge_n;
+        fall_window = window_id;
+      end
     end
 
     bist_sampled = bist_run;
@@ -436,6 +452,26 @@ module pfe_tb;
     end
   endfunction
 
+  // A power-up ends only once the core side reports both clamps open, so from
+  // the first clk_core edge C after pm_off_ack fell every lookup with E+8 at C
+  // or later sees tiles 4 to 7 live, until the next transition begins. Only
+  // lookups from C on are judged. Every power-up starts with tiles 4 to 7
+  // reset and their OR masks clear, and nothing may load them before C, so a
+  // lookup accepted earlier has the same result live or isolated, even where
+  // the model still holds their filters from before a clk_pm reset.
+  function automatic void check_post_fall(expected_t entry, bit [63:0] action);
+    if (entry.test || fall_edge == NEVER || entry.accepted < fall_edge || entry.window != fall_window
+        || entry.live == entry.isolated)
+      return;
+    post_fall_checked++;
+    if (action == entry.isolated) begin
+      post_fall_isolated++;
+      fail($sformatf("tag %h accepted at %s: tiles 4 to 7 isolated at the clamps after pm_off_ack fell, action %s, expected %s, with C the first clk_core edge after pm_off_ack fell (edge %0d)",
+                     entry.tag, from_c(entry.accepted - fall_edge), describe(action, entry.isolated_filter),
+                     describe(entry.live, entry.live_filter), fall_edge));
+    end
+  endfunction
+
   function automatic string from_c(longint offset);
     if (offset == 0)
       return "C";
@@ -461,6 +497,7 @@ module pfe_tb;
       fail($sformatf("tag %h accepted at edge %0d: filter %0d of a switched tile reported while tiles 4 to 7 are off",
                      entry.tag, entry.accepted, action[22:16]));
     check_post_ack(entry, action);
+    check_post_fall(entry, action);
     if (entry.either && entry.live != entry.isolated) begin
       if (isolated)
         isolated_seen[entry.window] = 1'b1;
@@ -1608,6 +1645,11 @@ module pfe_tb;
     switched_only.push_back(index_key('{70, 80, 100, 112}));
   endtask
 
+  task automatic switched_only_lookups();
+    foreach (switched_only[i])
+      lookup(switched_only[i]);
+  endtask
+
   // A lookup of a switched-tile filter at every clk_core edge from before P
   // until 12 edges after pm_off_ack has risen
   task automatic switched_lookups_until_ack();
@@ -1650,6 +1692,8 @@ module pfe_tb;
     if (post_ack_checked < PM_RESET_CASES * POST_ACK_SPAN)
       fail($sformatf("bench: only %0d switched-tile lookups met the clamps in the first %0d edges after pm_off_ack rose",
                      post_ack_checked, POST_ACK_SPAN));
+    // The lookup of filter 68 at C+1 in every case
+    post_fall_minimum = PM_RESET_CASES;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1660,14 +1704,20 @@ module pfe_tb;
       pool.push_back(index_key('{f}));
     pool.push_back(index_key('{68, 100}));
     pool.push_back(background_key());
+    // The lookup of filter 68 at C+1 after each order
+    post_fall_minimum = 4;
     for (int order = 0; order < 4; order++) begin
       longint since = reset_edge;
       real core_assert = phase_ns($urandom_range(9), 10);
+      // Entry 68 keeps its loaded action, because write_as_ack_falls reads it
+      // before the writes that a core reset may have lost are sent again
       repeat (40 + $urandom_range(40)) begin
-        if ($urandom_range(4) == 0)
-          configure(action_write($urandom_range(ENTRIES - 1), random_action()));
-        else
+        if ($urandom_range(4) == 0) begin
+          int entry = $urandom_range(ENTRIES - 2);
+          configure(action_write(entry < 68 ? entry : entry + 1, random_action()));
+        end else begin
           lookup(random_key());
+        end
       end
       case (order)
         0: begin
@@ -1871,6 +1921,9 @@ module pfe_tb;
     comparator_t stale = index_comparator(4, 6);
     load_index_set();
     switched_pool();
+    switched_only_pool();
+    // Each of the three power-ups below is followed by the switched-only keys
+    post_fall_minimum = 3 * switched_only.size();
     traffic(30);
 
     // By pm_off_req
@@ -1906,6 +1959,7 @@ module pfe_tb;
     end
     power_up(1'b1);
     reload_switched();
+    switched_only_lookups();
     pool.push_back(index_key('{70}));
     traffic(40);
 
@@ -1914,6 +1968,7 @@ module pfe_tb;
     traffic(30);
     power_up(1'b1);
     reload_switched();
+    switched_only_lookups();
     traffic(40);
 
     // A short request still completes the sequence
@@ -1926,6 +1981,7 @@ module pfe_tb;
     expect_ack(1'b0, ACK_BOUND + 2, "pm_off_req falling");
     await_live();
     reload_switched();
+    switched_only_lookups();
     traffic(40);
 
     // Scan test mode holds the clamps open and keeps the sequencer's reset off
@@ -2267,6 +2323,40 @@ module pfe_tb;
     return tile_write(4, ADDR_COMPARATOR + 8'(k), comparator_word(index_comparator(5, k)));
   endfunction
 
+  // A request first sampled at Q+1 is served after the power-up from Q, so
+  // pm_off_ack falls at Q+8 and rises again at Q+15. From On it may still be
+  // low at Q, since it rises at P+5.
+  localparam int LATE_REQUEST_FALL = 8;
+  localparam int LATE_REQUEST_RISE = 15;
+
+  function automatic string from_q(longint edge_number, longint q);
+    return (edge_number == NEVER) ? "never" : $sformatf("Q+%0d", edge_number - q);
+  endfunction
+
+  task automatic expect_late_request();
+    fork
+      begin
+        longint q = pm_release_edge;
+        bit high = 1'b0;
+        longint fell = NEVER;
+        longint rose = NEVER;
+        while (rose == NEVER && pm_edge_n < q + 2 * ACK_BOUND) begin
+          @(negedge clk_pm);
+          if (pm_off_ack === 1'b1)
+            high = 1'b1;
+          if (high && fell == NEVER && pm_off_ack === 1'b0)
+            fell = pm_edge_n;
+          else if (fell != NEVER && pm_off_ack === 1'b1)
+            rose = pm_edge_n;
+        end
+        $display("pm_off_req raised just after Q: pm_off_ack fell at %s and rose at %s", from_q(fell, q), from_q(rose, q));
+        if (fell != q + LATE_REQUEST_FALL || rose != q + LATE_REQUEST_RISE)
+          fail($sformatf("pm_off_ack fell at %s and rose at %s for a pm_off_req raised just after Q, expected Q+%0d and Q+%0d",
+                         from_q(fell, q), from_q(rose, q), LATE_REQUEST_FALL, LATE_REQUEST_RISE));
+      end
+    join_none
+  endtask
+
   task automatic await_pm_release();
     while (pm_reset_sampled || pm_release_edge < pm_reset_edge)
       traffic(1);
@@ -2322,6 +2412,8 @@ module pfe_tb;
       pm_off_req = access == 6;
       if (access == 5)
         expect_ack(1'b0, ack_bound, "pm_off_req falling in the first clk_pm cycle after rst_pm_n");
+      if (access == 6 && request_after == 1)
+        expect_late_request();
     end
 
     case (access)
@@ -2536,6 +2628,9 @@ module pfe_tb;
     report_post_ack();
     if (post_ack_live > 0)
       fail($sformatf("%0d lookups saw tiles 4 to 7 live at the clamps after pm_off_ack rose", post_ack_live));
+    if (post_fall_checked < post_fall_minimum)
+      fail($sformatf("bench: only %0d lookups with a switched-tile result met the clamps after pm_off_ack fell, expected at least %0d",
+                     post_fall_checked, post_fall_minimum));
     $display("clk_pm resets after power-up: %0d from On, %0d in Off, %0d in a power-up, %0d others with pm_off_ack high and %0d with it low",
              pm_reset_kinds[WATCH_FROM_ON], pm_reset_kinds[WATCH_IN_OFF], pm_reset_kinds[WATCH_POWER_UP],
              pm_reset_kinds[WATCH_ACK_HIGH], pm_reset_kinds[WATCH_ACK_LOW]);
