@@ -2,7 +2,7 @@ Eumelanin-PFE integration notes
 ===============================
 
 Eumelanin-PFE is a hard macro of 423.36 x 211.68 um in the ASAP7 kit
-(*Clean-checkout sign-off and release 1.3*). It sits between the parser and
+(*Clean-checkout sign-off and release 1.5*). It sits between the parser and
 the capture DMA queue manager, takes one header key per cycle of
 ``clk_core`` (1.2 GHz) and returns the action record and the packet's tag 12
 cycles later. The block is bumped over its area on three nets. Tiles 4 to 7
@@ -13,17 +13,18 @@ These notes are for the team that places the block in the capture card's
 chip. The behaviour at the ports is specified in *Eumelanin-PFE interface*,
 and the floorplan, clocking and budgets are derived in *Eumelanin-PFE plan*.
 Figures name the run record behind them. The timing, clock, power and drop
-figures come from runs on the layouts of release 1.3, for which both levels
-were rebuilt with spare cells. A figure measured on an earlier release says
-so where it appears.
+figures come from runs on the layouts of release 1.5: the top laid out
+again with the match field and two repairs in its RTL, and the tile of
+release 1.3, rebuilt byte for byte. A figure measured on an earlier release
+says so where it appears.
 
-Release 1.2 was signed off at both levels. A clean-checkout ``make signoff``
-at commit ``ed49746`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and for
-``eumelanin_pfe``, and the release runs of both levels passed
-(*Clean-checkout sign-off and release 1.2*). The clean-checkout sign-off and
-the release runs of release 1.3 are kept in *Clean-checkout sign-off and
-release 1.3*, and the release 1.3 figures of these notes are those of its
-whole runs.
+Release 1.5 was signed off at both levels. A clean-checkout ``make
+signoff`` at commit ``7c168f2`` ended ``SIGNOFF PASS`` for ``pfe_tile`` and
+for ``eumelanin_pfe`` (*Clean-checkout sign-off and release 1.5*), and the
+release 1.5 figures of these notes are those of its whole runs. The records
+of earlier releases are kept in *Clean-checkout sign-off and release 1.2*,
+*Clean-checkout sign-off and release 1.3* and *Clean-checkout sign-off and
+release 1.4*.
 
 Views and make targets
 ----------------------
@@ -449,8 +450,8 @@ Rails, bumps and currents
    * - ``VDD``
      - the top's logic, the SRAM, tiles 0 to 3
      - 20
-     - 1.27% (8.02 mV)
-     - 1.91%
+     - 1.28% (8.08 mV)
+     - 1.92%
    * - ``VDD_SW``
      - tiles 4 to 7
      - 16
@@ -459,20 +460,20 @@ Rails, bumps and currents
    * - ``VSS``
      - all
      - 32
-     - 1.78% (11.2 mV)
-     - 2.59%
+     - 1.83% (11.5 mV)
+     - 2.65%
 
 The sign-off takes power and drop at SS (0.63 V) in mode ``func`` with all
 tiles on, over the sustained window of the workload run (one key a cycle,
 2,450.3 to 4,449.5 ns), which is the peak workload of the requirements. On
-that window the block draws 86.09 mW with its eight tiles, about 137 mA at
+that window the block draws 86.26 mW with its eight tiles, about 137 mA at
 0.63 V, all of which returns through ``VSS``. The sign-off's power report
 does not split by supply, but each tile counts in it with the 8.69 mW of
 its own run, so ``VDD_SW`` carries the four switched tiles, 34.8 mW (about
-55 mA), and ``VDD`` the rest, 51.3 mW (about 81 mA). The SRAM counts with
+55 mA), and ``VDD`` the rest, 51.5 mW (about 82 mA). The SRAM counts with
 its Liberty power plus 4 mW that the sign-off limits add, about 7.4 mW in
 all. Its model is typical-only, so that share is an estimate. The figures
-are from *Clean-checkout sign-off and release 1.3*.
+are from *Clean-checkout sign-off and release 1.5*.
 
 Inside a tile the drop is 0.26% on ``VDD`` and 0.29% on ``VSS``. The limits
 are 2% in the top and 0.4% in a tile, which add up to 3% at 1.25 times the
@@ -828,6 +829,13 @@ is closed and what is open. The points that matter most for integration:
 
 * No chip-level run has read the hand-off views of either level yet. The
   tile's views have been read only by the top's own runs.
+* Our own chip-level read of the release 1.5 top's views (``make
+  chip-read``) differs from the top's sign-off by more than 5 ps in four
+  setup groups at SS, with no established cause. The view is pessimistic
+  for ``bist_run`` (-15.1 ps), the ``clk_core`` scan inputs (-5.2 ps) and
+  the ``clk_pm`` outputs (-5.9 ps), and optimistic by 7.3 ps for
+  ``bist_done`` and ``bist_fail`` (*Clean-checkout sign-off and release
+  1.5*, section Hand-off and chip read).
 * The SRAM model is typical-only, so slacks through the SRAM and its power
   are estimates. The kit has no layout for it.
 * The four-state runs on the netlists have zero delays only.

@@ -768,3 +768,15 @@ the working tree (*ECO 1 on the release 1.3 top*).
      - cell area 1,486.9 um2
      - port skew 36.7 ps; hold cells 1,066 (key inputs 590); spare check
        passes with 18 groups
+   * - *Clean-checkout sign-off and release 1.5*
+     - both
+     - whole sign-off (clean checkout), ``make checks``, hand-off, function
+       runs on the final bench
+     - tile +23.4, top +43.8
+     - 0.0
+     - tile +5.6, top +8.5
+     - 0 (global route)
+     - 0 deck markers judged
+     - cell area 4,016.7 and 1,486.9 um2
+     - ``SIGNOFF PASS`` at both levels; ``make chip-read`` fails on four
+       setup groups
