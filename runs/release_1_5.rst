@@ -266,3 +266,56 @@ with seeds 2 and 3 were started beside the release runs and stopped at 67 and
 66 of their 190 windows, to leave the cores to the release's function runs;
 they are not counted. The tile is unchanged, and its coverage is release
 1.3's (79 of 81 windows in twelve draws).
+
+Function runs on the final bench
+--------------------------------
+
+Commit ``bfea193`` changes only the bench after the clean checkout's commit.
+In a new clean clone of it beside the lock, after ``make gds``, the
+function checks of both levels ran each in its own folder (``--only
+lock,design,bench,coverage,mutants``, at the top with ``gatesim`` and
+``faults`` as well), from 01:20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``eumelanin_pfe``
+     - ``pfe_tile``
+   * - lock, design
+     - passed
+     - passed
+   * - bench (Verilator)
+     - 16 of 16 items
+     - passed, through the top's bench
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all and control
+     - 29 of 30, 18 of 20 (survivors 23, 95, 105)
+     - 30 of 30, 18 of 20 (survivors 93, 98; 17 by its own bench alone)
+   * - bench on the synthesized and final netlists
+     - 24 of 24 items
+     - not run here
+   * - faults
+     - 2 of 2 caught
+     - n/a
+
+Mutant 101 is caught. ``signoff run --release`` was not run on release 1.5:
+the whole runs and these runs took the session's time.
+
+What stays open
+---------------
+
+* The chip read fails on four setup groups at SS whose cause is not
+  established (section Hand-off and chip read).
+* DRC covers 298 of the 544 windows with the top's own cells or a tile's
+  edge, in two draws.
+* The 20-minute aim of ``.ci/run`` was missed under load (2,436 s at
+  ``b31d619`` with the release runs beside it), and CI was not run again
+  on the final commit before the stop.
+* The flow's own extraction reads the top's worst hold and the scan outputs'
+  setup differently from the sign-off's (hold at FF 14.1 against 8.5 ps,
+  the scan outputs' setup 7.0 against 43.8 ps on layout 6), and the
+  repair's margins carry that difference rather than remove it.
+* Release 1.3's open items stand, as the README lists them.
