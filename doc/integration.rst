@@ -593,7 +593,7 @@ power, the board keeps ``VDD_SW`` up and ``pm_pgood`` high until
 ``pm_off_ack`` has fallen, since the power-up runs to its end first. A reset
 of ``rst_pm_n`` takes the sequencer through steps 2 and 3: it raises
 ``pm_off_ack`` only once the core side reports the tiles clamped and held in
-reset, at the fifth ``clk_pm`` edge after the first that samples the reset
+reset, by the fifth ``clk_pm`` edge after the first that samples the reset
 low. The sequencer then powers the tiles up through steps 6 and 7 once
 ``pm_pgood`` is high and ``pm_off_req`` low. This is also the power-on
 sequence of the chip.
@@ -842,7 +842,8 @@ is closed and what is open. The points that matter most for integration:
 * Currents are given for the whole block with all tiles on. The split
   between ``VDD`` and ``VDD_SW``, the currents with ``VDD_SW`` off, current
   density and the bump size are not covered.
-* Mutant survivors remain at the top (23, 95 and 104) and in the tile (93).
+* Mutant survivors remain at the top (23, 95 and 105) and in the tile (93
+  and 98).
 * Under Verilator, ``$urandom`` is one generator for all processes, so a
   build that adds a process (gate-level netlists, mutants) may not replay
   exactly the stimulus of the RTL bench.

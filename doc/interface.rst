@@ -403,8 +403,8 @@ For ``rst_pm_n`` the handshake sets the need. At P+2 the sequencer asks for
 isolation and the switched reset. The core side applies both within six
 ``clk_core`` cycles (5 ns), less than one ``clk_pm`` period, so its report of
 the switched reset is sampled at P+3, and the sequencer enters Off at P+5.
-The sequencer never enters Off before P+3, whether it is still in reset or
-not, and after its release it waits for the report as in a power-down. So
+From On, the sequencer never enters Off before P+3, whether it is still in
+reset or not, and after its release it waits for the report as in a power-down. So
 one edge is enough, and four leave three of margin.
 
 Ports during a reset
@@ -516,8 +516,7 @@ The two resets may be applied and released in any order and at any phase.
 The outcome is that of each reset on its own domain. At power-up
 the state of tiles 4 to 7 is undefined until P+2 (in ``test_mode``, until
 the core reset acts), and ``pm_off_ack`` until
-P+3 and the third ``clk_pm`` edge after the core reset acts at F+2, whichever
-is later. Tiles 4 to 7 are loaded only once ``pm_off_ack`` has fallen.
+P+5. Tiles 4 to 7 are loaded only once ``pm_off_ack`` has fallen.
 
 Power handshake
 ---------------

@@ -175,9 +175,10 @@ clamped, whatever the sequencer asks, so no reset of either domain can clear
 a switched tile's filters while its matches still reach the gather register.
 The sequencer resets to isolation and switched reset requested, and raises
 ``pm_off_ack`` only once the core side reports the switched reset, as in a
-power-down. It trusts that report from its second reset edge on, when the
-requests have stood for a ``clk_pm`` cycle, so a report left from before the
-reset cannot raise the acknowledgement ahead of the clamps. Once in Off it
+power-down. It trusts that report from its second reset edge on, unless a
+power-down was already waiting for it. In both cases the requests have stood
+for a ``clk_pm`` cycle, so a report left from before the reset cannot raise
+the acknowledgement ahead of the clamps. Once in Off it
 stays there for the rest of its reset. After a reset of
 ``clk_pm`` alone it then runs the power-up sequence again. ``test_mode``
 forces the clamps open and takes the switched reset from the core reset
